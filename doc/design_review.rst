@@ -1,0 +1,133 @@
+=============
+Design review
+=============
+
+The plan was reviewed once before design work, by reviewers who had no
+part in it and worked only from the statement of work and the plan. Each
+finding below came with a concrete failing case. The plan now carries
+every fix. The last column names the bench run (``+test=NAME``) or flow
+step that shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - serious
+     - Toggle handshakes: after an odd number of applies, ``hresetn``
+       alone returns the bus-side toggle to 0 and the core takes it as a
+       new apply. A core reset does the same from the other side, and a
+       toggled access request can replay as a phantom access.
+     - Four-phase level handshakes through two-flop synchronizers. Each
+       reset clears only its own side. After a core reset the core runs
+       its defaults until the next apply.
+     - ``core_reset`` and ``bus_reset`` runs, each with an apply and a
+       message access in flight, after an odd and an even number of
+       applies
+   * - 2
+     - serious
+     - ``hresetn`` synchronized in two stages leaves the slave in reset
+       at the first edge after release, where a master may already start.
+       The write is dropped and a read returns the reset value with OKAY.
+     - ``hresetn`` is used directly; its synchronous release is required
+       in the integration notes.
+     - ``bus_reset`` run: a write and a read in the first cycle after
+       ``hresetn`` rises
+   * - 3
+     - serious
+     - The core loaded the shadows only at the next epoch, so writes to
+       the next set 0.4 ms after an apply leaked into it, and a shadow
+       written in the load window could go metastable. A status read
+       could cross while an epoch updated it.
+     - Apply copies the shadows into a core-side pending set at once,
+       with an acknowledge. Shadow writes wait only during the copy. A
+       status bit shows a pending set. The core latches each status
+       read into a holding register.
+     - ``apply_status`` run: shadow writes during an apply, and a status
+       read in the cycle before an epoch
+   * - 4
+     - serious
+     - The region table put 15,000 cells (0.197 mm2) into the south
+       centre (0.213 mm2), 91% local density, while the middle band sat
+       at 34%.
+     - Regions are assigned by area to start near 60%. The bus logic and
+       some correlators move to the middle band; only the AHB port
+       registers stay at the south pins.
+     - the floorplan check's density for each region at every placement,
+       and the first placement's run record
+   * - 5
+     - serious
+     - The channel blockage kept the SRAM capture registers and pin
+       drivers away from the port-0 edge. ``dout0`` allows 27.6 fF, and a
+       capture register 530 um away loads it with 45 fF or more.
+     - A placement strip along each macro's port-0 edge holds its
+       capture registers and pin drivers.
+     - signoff's electrical check on every ``dout0`` at the first full
+       pass, and the floorplan check
+   * - 6
+     - serious
+     - A column of three macros with two 60 um channels and 10 um halos
+       at both ends is 1,419.5 um against a 1,411 um core.
+     - The outer halos lie in the die margin. Channels are
+       (H - 1,299.5 um) / 2, at least 45 um. The fit condition (0.46 mm2
+       of cells) and the fallback are stated.
+     - the floorplan check's channel fit at every floorplan, and the
+       area of the first synthesis
+   * - 7
+     - moderate
+     - ``round_trip`` below 240 was refused, so every closed-loop run
+       needed 240 epochs before its first comparison, too long for the
+       bench.
+     - The register accepts 2 to 511 and flags values outside 240 to
+       280.
+     - ``workload`` run with a short round trip, and the ``round_trip``
+       run at 240 and 280
+   * - 8
+     - moderate
+     - With two strobes missing, the epoch count lost an epoch and the
+       next 240 to 280 comparisons used the wrong command while marked
+       valid. A strobe just after a forced dump gave an epoch of a few
+       cycles.
+     - A strobe within 5,000 cycles of the last dump is ignored and
+       flagged. A forced dump marks the comparison invalid for
+       ``round_trip`` epochs.
+     - ``epoch_limits`` run with missing and early strobes
+   * - 9
+     - moderate
+     - ``core_rst_n`` falling inside the SRAM setup window of a message
+       write cleared the address registers asynchronously, so a mixed
+       address was written.
+     - Registers that drive SRAM pins have no asynchronous reset, and
+       the chip selects are cleared synchronously.
+     - ``core_reset`` run asserting the reset during a message write,
+       then checking the slots
+   * - 10
+     - moderate
+     - The bench can't see an NCO, so "NCO to output port" was not
+       measurable.
+     - The NCOs load a fixed 4 cycles after the strobe pin edge, the same
+       for L1 and L5. The bench subtracts it, and an RTL assertion holds
+       it.
+     - latency figures of the ``workload`` run
+   * - 11
+     - moderate
+     - In ``shift`` and ``capture`` every input was held to 40%, which
+       gave the strobes 16 ns of 40 against their 55%.
+     - The sample and strobe budgets hold in every mode.
+     - signoff's sdc check in every mode
+   * - 12
+     - minor
+     - The ECO margin of 0.45 ns is short of 12.219 - 11.765 = 0.454 ns.
+     - The base flow repairs to 0.46 ns.
+     - the base flow's settings and its run record
+   * - 13
+     - minor
+     - The unit estimates summed to 35,800 cells at 7 correlators, not
+       38,000.
+     - Estimates corrected. The first synthesis sets ``CORRELATORS``.
+     - the first synthesis' cell count in runs/

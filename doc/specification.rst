@@ -1,0 +1,265 @@
+=============================================
+SBAS uplink generator: specification and plan
+=============================================
+
+``sbas_uplink`` generates the L1 and L5 uplink signals of an SBAS ground
+station and closes the loop around the geostationary relay. Two
+modulators send one 12-bit complex sample per cycle to the transmit DAC
+on the east edge. Two trackers take the 8-bit complex downlink samples
+that come back through the relay on the west edge and correlate them
+over each 1 ms epoch. At every epoch a loop processor turns the
+correlator dumps into tracking updates, compares each measured code and
+carrier phase with the command sent one round trip earlier, and writes
+the next commands to the modulators. An ionosphere estimator pre-steers
+each frequency against the L1 to L5 divergence. Software configures the
+block, loads navigation messages and reads status over a 32-bit AHB-Lite
+slave on the south edge.
+
+What the block does at its ports and registers, bit for bit, is in the
+interface document (SBAS uplink generator: interface). This document
+gives the structure, the clocking and the floorplan, and derives the
+sizes and margins behind them.
+
+Structure
+=========
+
+The block is one flat level in sky130 (``sky130_fd_sc_hd``) with six SRAM
+macros placed flat. There are no hardened partitions, so flat timing is
+the only timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (instance)
+     - Function
+   * - ``uplink_modulator`` (``u_modulator_l1``, ``u_modulator_l5``)
+     - code and carrier NCOs with command interpolation, code generators
+       (L1 C/A; L5 I5 and Q5), rate-1/2 K=7 encoder, chip shaping, phase
+       rotation, 12-bit complex output
+   * - ``downlink_tracker`` (``u_tracker_l1``, ``u_tracker_l5``)
+     - carrier NCO and wipeoff, replica code, ``CORRELATORS`` complex
+       correlators dumped at each epoch
+   * - ``loop_processor`` (``u_loop``)
+     - discriminators, tracking loops, history comparison, uplink
+       steering and command interpolation on one shared multiplier
+   * - ``iono_estimator`` (``u_iono``)
+     - carrier-smoothed L1 minus L5 code difference and opposite code and
+       carrier steering
+   * - ``history_store`` (``u_history``)
+     - four 512x32 SRAMs, one write and one read per epoch
+   * - ``message_store`` (``u_message``)
+     - two 1024x8 SRAMs, message slots, bits to the encoders
+   * - ``epoch_timer`` (``u_epoch``)
+     - strobe capture, epoch limits, registered distribution of the
+       dump event
+   * - ``ahb_slave``, ``register_bank``, ``domain_bridge``
+     - bus slave and shadows in the ``hclk`` domain, handshakes to the
+       core, pending and active configuration
+   * - wrappers
+     - ``clock_gate``, ``synchronizer``, ``reset_synchronizer``,
+       ``sram_512x32``, ``sram_1024x8``
+
+``CORRELATORS`` (5 to 11) sets the size. Each correlator is two 28-bit
+accumulators, two dump registers and their adders, about 450 cells, so
+one step moves the block by about 900 cells. It is set from the first
+synthesis to come nearest 38,000 cells, and throughput does not depend on
+it.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Shift and capture
+   * - ``core_clk``
+     - 81.84 MHz, 12.218 ns (85.0 MHz, 11.764 ns after the ECO)
+     - 25 MHz, 40 ns
+   * - ``hclk``
+     - 50 MHz, 20 ns, asynchronous to ``core_clk``
+     - 25 MHz, 40 ns
+
+Slower rates (chips, symbols, epochs, the loop processor's steps) are
+clock enables on ``core_clk``. Every SRAM runs on ``core_clk``. Setup
+uncertainty is 3% of the period (0.367 ns on ``core_clk``, 0.6 ns on
+``hclk``, 1.2 ns in the test modes) and hold uncertainty is 50 ps. Cells
+and nets are derated by 5% early and late, and the SRAMs by 10% because
+their Liberty is typical only. The ECO keeps 0.367 ns, which is 14 ps
+more than 3% of its period.
+
+``core_rst_n`` is released through a two-stage reset synchronizer, which
+test mode bypasses. ``hresetn`` is used directly because AHB-Lite
+releases it synchronously and a master may start in the first cycle
+after it. Registers that drive SRAM pins have no asynchronous reset and
+the chip selects are cleared synchronously, so a reset in mid-write
+can't latch a mixed address.
+
+The two domains meet only in the domain bridge. Requests and
+acknowledges are levels of a four-phase handshake through two-flop
+synchronizers, and each reset clears only its own side, so no reset can
+create a request or an acknowledge. Configuration and access data cross
+as quasi-static words qualified by the synchronized request or
+acknowledge. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` of at most 10 ns, with its hold check removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - functional periods
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - both 40 ns
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - both 40 ns
+
+Timing budgets
+==============
+
+The port budgets follow from the statement of work. At 12.218 ns a
+downlink input arrives 4.887 ns after the clock (40%), leaving 7.331 ns
+to the pin register less setup and uncertainty. An uplink output must
+leave 5.498 ns (45%) for the DAC, so the port register drives the pin
+directly. The strobes arrive at 55%, 6.720 ns, which is why each has a
+pin register and nothing else in its first cycle. The AHB inputs and
+outputs keep 10 ns of the 20 ns bus period on each side. These budgets
+hold in every mode, and in ``shift`` and ``capture`` every other port is
+held to 40% and 45% of 40 ns.
+
+The phase accumulators advance every cycle and can't be split, so each
+48-bit NCO add must close in one cycle at the slow corner. The NCO to
+port latency of the modulators is 11 cycles and equal for L1 and L5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - NCO register
+     - 1
+   * - code and table lookup
+     - 2
+   * - chip shaping
+     - 2
+   * - complex rotation
+     - 3
+   * - rounding and saturation
+     - 1
+   * - east channel register and port register
+     - 2
+
+SRAM read data arrives after the falling edge of the clock, which leaves
+half a period (6.1 ns) for the macro's output and the capture register.
+The capture register takes ``dout0`` with no logic in between and stands
+in a strip along the macro's port-0 edge, because ``dout0`` can drive
+only 27.6 fF, about 300 um of wire. The macros have typical timing only,
+so every figure on an SRAM path is an estimate.
+
+The 85 MHz ECO shortens the period by 0.454 ns. The base flow therefore
+repairs setup to a margin of 0.46 ns wherever that costs no routing
+overflow.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_history`` (4)
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``, 683.1 x 416.54 um
+     - L1 code, L1 carrier, L5 code and L5 carrier phase, one word per
+       epoch
+   * - ``u_message`` (2)
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``, 455.3 x 446.46 um
+     - 32 slots of 32 bytes per frequency
+
+Only port 0 is used. Port 1 is deselected, with its chip select tied high
+and its address and clock tied low. The four history macros hold 512
+epochs, more than the 280-epoch round trip. The two message macros hold
+32 s of 250 bps messages per frequency.
+
+Floorplan
+=========
+
+The outline is a rectangle 1.3 times as wide as it is tall. Its starting
+utilization is 48%, defined as the standard-cell area entering placement
+(scan flops swapped in, taps included) over the core area less the
+macros' area. signoff's ``utilisation_pct`` counts the macros too, so the
+project measures ours with its own floorplan check.
+
+The six macros take 1.545 mm2. With A mm2 of cells the core area is
+1.545 + A / 0.48 mm2 and the core height is H = sqrt(that / 1.3). For
+example, 0.50 mm2 of cells gives a core of 1,834 by 1,411 um. The die is
+the core plus a 10 um margin on every side, which carries the routes to
+the pins and port-1 ties on the macros' outer edges, so the macros sit
+flush with the core.
+
+The macros stand in two columns against the west and east core edges,
+each a history SRAM, a message SRAM and a history SRAM from north to
+south. They keep their drawn orientation or a mirror of it (N, FN, FS or
+S), never a quarter turn, so their met4 pins stay on the top and bottom
+edges and their met3 pins on the sides. Two horizontal channels separate
+the three macros of a column, each (H - 1,299.5 um) / 2 wide, 55 um at
+the example above. The columns fit only while the channels keep at least
+45 um, the width that the lower channels' 126 signals need on met1 and
+met3, which needs H of at least 1,390 um or at least 0.46 mm2 of cells.
+If the synthesized area is smaller, the floorplan is redesigned with a
+reason from a placement run.
+
+Regions are sized by area so that each starts near 60% local density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - upper west and east channels
+     - ``dl_l1_*`` and ``ul_l1_*`` pins and their registers, port 0 of
+       the northern history SRAMs
+   * - lower west and east channels
+     - ``dl_l5_*`` and ``ul_l5_*`` pins and their registers, port 0 of
+       the message SRAMs and the southern history SRAMs
+   * - north centre
+     - L1 modulator, L1 wipeoff and the first L1 correlators
+   * - middle band, beside the message SRAMs
+     - the other correlators, loop processor, ionosphere estimator,
+       epoch timer, register bank and bridge
+   * - south centre
+     - L5 modulator, L5 wipeoff and the first L5 correlators, the AHB
+       port registers
+
+Each sample bus is registered at the pin and again at the channel's
+inner end. The channels are kept free of other cells by placement
+blockages, except for those registers, each macro's port-0 strip and the
+port-1 tie cells. Pins stand by edge: downlink samples west, uplink
+samples east, the bus, strobes, clocks, resets and test controls south,
+and the scan ports north.
+
+Signals route on met1 to met4. The grid has met4 straps over the
+standard cells and met5 straps over the whole core, joined to each
+SRAM's met4 supply ring. The block's supply pins are its met5 straps,
+fed at their west and east ends, so the static IR drop is judged with
+those ends as the only sources. The limit is 3% of the supply on each
+rail (54 mV at 1.8 V), with each SRAM taken as 3 mW.
+
+Test and clock gating
+=====================
+
+Every flop is scanned, in 32 chains of at most 400 flops, each within
+one clock domain, so no chain needs a lockup latch. Chains are stitched
+by location after the first global placement and never end on a
+synchronizer's first stage. ``scan_out`` is held low outside test mode.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
+``clock_gate`` wrapper, with the test enable driven by ``scan_en``. They
+gate the correlator dump registers, the configuration shadows, the loop
+processor's register file and the SRAM interfaces.
