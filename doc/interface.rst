@@ -402,7 +402,8 @@ For each frequency, with the active set at event k:
 
      U(k+1) = wrap32(U(k) + ((K_UPLINK * sat18(TARGET - E - U(k))) >>> 16))
 
-   Otherwise U holds. While ``LOOP_EN`` is 0, U is 0.
+   ``TARGET - E - U(k)`` is formed at full width (34 bits, no wrap)
+   before the clamp. Otherwise U holds. While ``LOOP_EN`` is 0, U is 0.
 10. Command interpolation: the steering target is
     ``T(k+1) = wrap32(U(k+1) + S)`` where S is the ionosphere steering
     output of the frequency (0 while ``IONO_EN`` is 0). With
@@ -458,7 +459,7 @@ for step 7. A stopped modulator writes 0.
 
 The comparison is valid at event k when ``FILL`` >= R + 1, where
 ``FILL`` is 0 after a core reset and, at every event, is set to 0 by an
-invalidating event and otherwise advances by one up to 511. An
+invalidating event and otherwise advances by one up to 512. An
 invalidating event is a forced dump event, an event where a set with a
 different ``ROUND_TRIP`` takes effect, or an event where any modulator
 or tracker starts. ``VALID`` in ``CORE_STATUS`` shows the last event's
@@ -689,9 +690,10 @@ Core registers
 
 These are reached through the handshake. Values computed for event k
 appear before the loop processor finishes (at most 4,000 cycles after
-the event) and hold until the next event's values replace them. Dumps,
-snapshots and the counters of ``CORE_STATUS`` change at the event
-itself.
+the event) and hold until the next event's values replace them. They
+read 0 after a core reset until the first event's values appear.
+``VALID`` is one of them. Dumps, snapshots, ``EPOCH_COUNT``,
+``EPOCH_LENGTH`` and the other flags change at the event itself.
 
 .. list-table::
    :header-rows: 1
