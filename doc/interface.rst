@@ -182,6 +182,11 @@ state D(k):
 Any start also clears the ionosphere estimator (smoothed value, first
 flag and steering outputs) to 0.
 
+``CODE_LENGTH``, ``PERIODS_PER_SYMBOL``, ``MOD_CODE_INIT`` and
+``TRK_CODE_INIT`` must change only in a set that starts the unit
+(``RESTART`` = 1). A change on a running unit without a start gives a
+code and symbol sequence that is not specified until the next start.
+
 Uplink modulators
 =================
 
@@ -279,7 +284,10 @@ The encoder memory is cleared at a start and runs on across slots.
 to a bit sets it. When a modulator begins bit 0 of a slot it clears
 that slot's bit. If the bit was already 0, it sets ``UNDERRUN_L1`` or
 ``UNDERRUN_L5`` and sends the slot as it stands. ``SLOT`` fields of
-``SECOND_COUNT`` show the slot being sent.
+``SECOND_COUNT`` show the slot being sent, and keep the last slot after
+a stop. ``SLOT``, ``SLOT_READY`` and the underrun flags change within 4
+cycles of the state in which bit 0 begins. A bus write that sets a ready
+bit in the cycle the modulator clears it leaves the order free.
 
 Each byte is read from the memory before its first bit is sent. A bus
 write to a byte completes in time for that byte's transmission if it
