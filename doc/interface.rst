@@ -362,7 +362,9 @@ late one P + 1.
 
 The dump at event k holds the sums over the samples of edges D(k-1) to
 D(k) - 1 of which the tracker state runs. The dump registers (``DUMP_*``)
-keep the values until the next event. A tracker's snapshots at event k
+take these sums 4 cycles after the event and keep them until 4 cycles
+after the next one. A stopped tracker adds nothing, so its dumps read 0
+from the event after the stop. A tracker's snapshots at event k
 (the measured code and carrier phase, ``MEAS_*``) are taken from its
 NCOs like a modulator's.
 
@@ -700,8 +702,10 @@ These are reached through the handshake. Values computed for event k
 appear before the loop processor finishes (at most 4,000 cycles after
 the event) and hold until the next event's values replace them. They
 read 0 after a core reset until the first event's values appear.
-``VALID`` is one of them. Dumps, snapshots, ``EPOCH_COUNT``,
-``EPOCH_LENGTH`` and the other flags change at the event itself.
+``VALID`` is one of them. Snapshots, ``EPOCH_COUNT``,
+``EPOCH_LENGTH`` and the other flags change at the event itself, and the
+dumps 4 cycles after it, because the last samples of the epoch are still
+in the wipeoff pipeline at the event.
 
 .. list-table::
    :header-rows: 1
