@@ -471,7 +471,7 @@ The comparison is valid at event k when ``FILL`` >= R + 1, where
 ``FILL`` is 0 after a core reset and, at every event, is set to 0 by an
 invalidating event and otherwise advances by one up to 512. An
 invalidating event is a forced dump event, an event where a set with a
-different ``ROUND_TRIP`` takes effect, or an event where any modulator
+different ``ROUND_TRIP`` register value takes effect, or an event where any modulator
 or tracker starts. ``VALID`` in ``CORE_STATUS`` shows the last event's
 comparison. ``ROUND_TRIP`` values 0 and 1 act as 2, and
 ``ROUND_TRIP_RANGE`` shows an active value outside 240 to 280.
@@ -499,8 +499,9 @@ access must be a 32-bit word (``hsize`` = 2) at an aligned address.
      - waits until the core acknowledges, then OKAY
    * - core register, message or history access
      - waits until the core acknowledges, then OKAY with the data
-   * - any access while the bus domain sees the core in reset, or one
-       that is waiting when the core enters reset
+   * - an access that needs the core (``APPLY`` write, core register,
+       memory) while the bus domain sees the core in reset, or one that
+       is waiting when the core enters reset
      - ERROR
    * - unmapped address, read-only register written, ``hsize`` other
        than 2, unaligned address
@@ -653,7 +654,8 @@ same offsets. All are read and write.
      - [17:0] signed
      - 0
 
-Signed fields narrower than 32 bits read back sign-extended.
+Signed fields narrower than 32 bits read back sign-extended; each
+shaper coefficient is extended through its own 16-bit half.
 
 .. list-table::
    :header-rows: 1
