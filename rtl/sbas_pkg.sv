@@ -3,7 +3,7 @@
 package sbas_pkg;
 
   // Complex correlators per frequency
-  localparam int CORRELATORS = 7;
+  localparam int CORRELATORS = 5;
 
   // One frequency's configuration set
   typedef struct packed {
