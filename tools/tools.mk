@@ -1,0 +1,107 @@
+# Tool commands for synthesis, layout, simulation and equivalence, included by the Makefile
+
+DESIGN_JSON ?= design.json
+CORRELATORS ?= $(shell sed -n 's/.*localparam int CORRELATORS = \([0-9]*\);.*/\1/p' rtl/sbas_pkg.sv)
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT_LIBS)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(KIT_LIBS)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+FLOW_SDC := constraints/sbas_uplink.sdc
+SYNTH_VIEWS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+               $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+               $(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+               $(KIT_LIBS)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+               $(KIT_LIBS)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+# thread counts
+# Every run is pinned so that results repeat exactly.
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+SIM_THREADS := 4
+EQUIV_THREADS := 8
+
+# commands
+PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+SIM_RUN = poppy sim --threads $(SIM_THREADS)
+SIM_VERILATE = poppy verilate
+EQUIV_RUN = eqcheck
+SYNTH_RUN = SYNTH_DESIGN=build/synth/design.tcl SYNTH_SDC=$(FLOW_SDC) SYNTH_DIR=build/synth \
+            SYNTH_THREADS=$(SYNTH_THREADS) CORRELATORS=$(CORRELATORS) gatesyn tools/synth.tcl
+
+# content stamps
+# A stamp file is rewritten only when the hash of its inputs changes, so a stage that depends on it is
+# redone after an edit and not after a checkout or a touch.
+define write_stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: FORCE synth eqcheck
+FORCE:
+
+# synthesis
+synth: build/synth/sbas_uplink.v
+
+build/synth/design.tcl: FORCE
+	@mkdir -p $(dir $@)
+	tclsh tools/design_json.tcl $(DESIGN_JSON) tcl > $@.new
+	tclsh tools/design_json.tcl $(DESIGN_JSON) list > build/synth/sources.txt
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/synth/inputs.sha256: build/synth/design.tcl FORCE
+	$(call write_stamp,$(DESIGN_JSON) $$(cat build/synth/sources.txt) tools/synth.tcl tools/design_json.tcl \
+	  constraints/*.sdc /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS) $(SYNTH_VIEWS),\
+	  CORRELATORS=$(CORRELATORS) $(shell gatesyn --version))
+
+build/synth/sbas_uplink.v: build/synth/inputs.sha256
+	$(SYNTH_RUN) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	@if grep -q 'SDC-002' build/synth/synth.log; then grep 'SDC-002' build/synth/synth.log; \
+	  echo "synthesis did not read every constraint"; rm -f $@; exit 1; fi
+	@grep -h 'FLOW-040\|PROOF-001' build/synth/synth.log
+
+# equivalence
+# The last netlist of the flow is proved against the RTL. The scan outputs are taken off both designs
+# and scan_en is held low, because the scan chains are stitched after synthesis.
+EQUIV_NETLIST = $(firstword $(wildcard build/place/sbas_uplink_placed.v) build/synth/sbas_uplink.v)
+EQUIV_WALL_S := 3600
+
+eqcheck: build/eqcheck/pass
+
+build/eqcheck/inputs.sha256: build/synth/sbas_uplink.v FORCE
+	$(call write_stamp,$(EQUIV_NETLIST) build/synth/sbas_uplink.v build/synth/inputs.sha256 tools/drop_ports.tcl,\
+	  $(EQUIV_NETLIST) $(EQUIV_WALL_S) $(shell eqcheck --version))
+
+build/eqcheck/pass: build/eqcheck/inputs.sha256
+	rm -rf build/eqcheck/in build/eqcheck/pass build/eqcheck/job.yaml build/eqcheck/report.json
+	mkdir -p build/eqcheck/in
+	gatesyn ref --top $$(tclsh tools/design_json.tcl $(DESIGN_JSON) top) $(SLOW_LIB:%=--lib %) $(SRAM_LIBS:%=--lib %) \
+	  -G CORRELATORS=$(CORRELATORS) --remove-port scan_out --threads $(EQUIV_THREADS) \
+	  --findings build/eqcheck/in/reference.findings -o build/eqcheck/in/reference.v \
+	  $$(tclsh tools/design_json.tcl $(DESIGN_JSON) sources) > build/eqcheck/reference.log 2>&1 \
+	  || { tail -20 build/eqcheck/reference.log; exit 1; }
+	tclsh tools/drop_ports.tcl $(EQUIV_NETLIST) build/eqcheck/in/netlist.v scan_out
+	cp -r build/synth/stages build/eqcheck/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'sbas_uplink'"; \
+	  echo "verilog_design2_top: 'sbas_uplink'"; \
+	  echo "liberty_files: ['$(SLOW_LIB)', '$(word 1,$(SRAM_LIBS))', '$(word 2,$(SRAM_LIBS))']"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case)\b' build/eqcheck/in/reference.findings; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['core_clk', 'hclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: eqcheck.log"; \
+	} > build/eqcheck/job.yaml
+	cd $$(realpath build/eqcheck) && $(EQUIV_RUN) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck ended with $$status, which is no pass"; exit 1; fi
+	echo "$(EQUIV_NETLIST)" > $@
