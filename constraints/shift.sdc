@@ -1,0 +1,14 @@
+# Scan shift mode
+if {![info exists test_period]} { set test_period 40.0 }
+set core_clk_period $test_period
+set hclk_period $test_period
+set setup_uncertainty_core 1.2
+set setup_uncertainty_bus 1.2
+set test_clocking 1
+set test_controls_free 0
+
+# scan chains shifting, both controls high
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
