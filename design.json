@@ -83,7 +83,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/sbas_uplink.sdc"
     ]
   },
   "goal": {
