@@ -1,0 +1,94 @@
+# sbas_uplink build
+
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+
+include tools/tools.mk
+
+FLOW_NETLIST ?= build/synth/sbas_uplink.v
+export FLOW_NETLIST FLOW_SDC FLOW_HOME PDK_ROOT
+
+# run-time SRAM views
+# The kit's SRAM Liberty sets a 0.04 ns slew limit on the address, data and mask pins that no cell can
+# meet, and the repair steps stop on it. The layout reads copies without that limit, and the flow SDC
+# sets a design-wide limit in its place.
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+MACRO_LIBS := build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib build/lib/sky130_sram_1kbyte_1rw1r_8x1024_8.lib
+
+build/lib/%.lib: $(SRAM_VIEWS)/%_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	@test $$(grep -c 'max_transition *: *0\.04' $<) -gt 0
+	@! grep -q 'max_transition *: *0\.04' $@
+
+# layout stages
+# Each stage reads the previous stage's DEF and writes its own. A stage is redone only when the content
+# of its inputs changes, which its stamp records.
+LAYOUT_SCRIPTS := flow/settings.tcl flow/common.tcl
+CONSTRAINTS := $(FLOW_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+
+define run_stage
+	@mkdir -p build/$(1)
+	@start=$$(date +%s); \
+	$(PNR_RUN) flow/$(1).tcl > build/$(1)/log.txt 2>&1; status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$status" | tee build/$(1)/time.txt; \
+	if [ $$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' build/$(1)/log.txt | tail -5; exit 1; fi
+endef
+
+.PHONY: floorplan pdn taps global_place place check-floorplan test-check-floorplan clean-layout
+
+floorplan: build/floorplan/sbas_uplink.def
+pdn: build/pdn/sbas_uplink.def
+taps: build/taps/sbas_uplink.def
+global_place: build/global_place/sbas_uplink.def
+place: build/place/sbas_uplink_placed.def
+
+build/floorplan/inputs.sha256: $(FLOW_NETLIST) $(MACRO_LIBS) FORCE
+	$(call write_stamp,$(FLOW_NETLIST) $(MACRO_LIBS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/floorplan.tcl,$(PNR_RUN))
+
+build/floorplan/sbas_uplink.def: build/floorplan/inputs.sha256
+	$(call run_stage,floorplan)
+
+build/pdn/inputs.sha256: build/floorplan/sbas_uplink.def FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/pdn.tcl,$(PNR_RUN))
+
+build/pdn/sbas_uplink.def: build/pdn/inputs.sha256
+	$(call run_stage,pdn)
+
+build/taps/inputs.sha256: build/pdn/sbas_uplink.def FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(LAYOUT_SCRIPTS) flow/taps.tcl,$(PNR_RUN))
+
+build/taps/sbas_uplink.def: build/taps/inputs.sha256
+	$(call run_stage,taps)
+
+build/global_place/inputs.sha256: build/taps/sbas_uplink.def FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/global_place.tcl,$(PNR_RUN))
+
+build/global_place/sbas_uplink.def: build/global_place/inputs.sha256
+	$(call run_stage,global_place)
+
+build/place/inputs.sha256: build/global_place/sbas_uplink.def FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/place.tcl,$(PNR_RUN))
+
+build/place/sbas_uplink_placed.def: build/place/inputs.sha256
+	$(call run_stage,place)
+
+build/place/sbas_uplink_placed.v: build/place/sbas_uplink_placed.def
+
+# floorplan and scan targets
+CHECK_DEF ?= build/place/sbas_uplink_placed.def
+CHECK_START_DEF ?= build/taps/sbas_uplink.def
+CHECK_RUN = openroad -no_init -no_splash -exit -threads 4
+
+check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS)
+	@mkdir -p build/check_floorplan
+	CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF) \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan/report.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+test-check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS)
+	CHECK_RUN="$(CHECK_RUN)" tests/cases/floorplan_check.sh $(CHECK_DEF) $(CHECK_START_DEF) build/tests/floorplan_check
+
+clean-layout:
+	rm -rf build/floorplan build/pdn build/taps build/global_place build/place build/check_floorplan build/tests/floorplan_check

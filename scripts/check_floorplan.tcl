@@ -1,0 +1,458 @@
+# Floorplan and scan targets of a placed sbas_uplink
+
+source flow/settings.tcl
+foreach name {CHECK_DEF CHECK_START_DEF} {
+    if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+        puts "FAIL: $name is not set or names no file"
+        exit 1
+    }
+}
+
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs { read_lef $lef }
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok text} {
+    if {$ok} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+
+proc um {value} { return [expr {double($value) / $::units}] }
+proc box_um {box} { list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] }
+proc overlap {a b} {
+    lassign $a ax1 ay1 ax2 ay2
+    lassign $b bx1 by1 bx2 by2
+    set width [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+    set height [expr {min($ay2, $by2) - max($ay1, $by1)}]
+    if {$width <= 0 || $height <= 0} { return 0.0 }
+    return [expr {$width * $height}]
+}
+proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+proc is_buffer {inst} { regexp {__(clk)?buf_|__(clk)?dlygate} [[$inst getMaster] getName] }
+proc is_inverter {inst} { regexp {__(clk)?inv_} [[$inst getMaster] getName] }
+
+# outline
+set core [box_um [$block getCoreArea]]
+set die [box_um [$block getDieArea]]
+lassign $core core_left core_bottom core_right core_top
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set aspect [expr {$core_width / $core_height}]
+result [expr {abs($aspect - $core_aspect) <= 0.005}] [format "core %.2f x %.2f um, aspect %.4f (target %.2f)" \
+    $core_width $core_height $aspect $core_aspect]
+set margins [list [expr {$core_left - [lindex $die 0]}] [expr {$core_bottom - [lindex $die 1]}] \
+    [expr {[lindex $die 2] - $core_right}] [expr {[lindex $die 3] - $core_top}]]
+set margin_ok 1
+foreach margin $margins {
+    if {$margin < $die_margin - 0.001 || $margin > $die_margin + $row_height} { set margin_ok 0 }
+}
+result $margin_ok [format "die margins %s um (target %.1f, rounded up to sites and rows)" \
+    [join [lmap margin $margins {format %.2f $margin}] " "] $die_margin]
+
+# macros
+set history {}
+set message {}
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set macro_area [expr {$macro_area + [master_area $master]}]
+    switch [$master getName] $history_master { lappend history $inst } $message_master { lappend message $inst }
+}
+result [expr {[llength $history] == 4 && [llength $message] == 2}] \
+    "macros: [llength $history] history and [llength $message] message SRAMs (target 4 and 2)"
+
+set grid [[$db getTech] getManufacturingGrid]
+set columns {west {} east {}}
+foreach inst [concat $history $message] {
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set box [box_um [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    result [expr {$orient in {R0 MY MX R180}}] "$name orientation $orient (N, FN, FS or S only)"
+    result [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
+    result [expr {[[$inst getBBox] xMin] % $grid == 0 && [[$inst getBBox] yMin] % $grid == 0}] "$name on the manufacturing grid"
+    result [expr {$x1 >= $core_left - 1e-3 && $y1 >= $core_bottom - 1e-3 && $x2 <= $core_right + 1e-3 && $y2 <= $core_top + 1e-3}] \
+        "$name inside the core"
+    set offset [expr {fmod($y2, $macro_top_grid)}]
+    result [expr {$offset >= [lindex $macro_top_window 0] - 1e-3 && $offset <= [lindex $macro_top_window 1] + 1e-3}] \
+        [format "%s top edge %.2f um above the %.1f um grid (window %s)" $name $offset $macro_top_grid $macro_top_window]
+    if {abs($x1 - $core_left) < 1e-3} {
+        dict lappend columns west [list $y2 $inst]
+    } elseif {abs($x2 - $core_right) < 1e-3} {
+        dict lappend columns east [list $y2 $inst]
+    } else {
+        result 0 "$name is flush with neither the west nor the east core edge"
+    }
+    foreach other [concat $history $message] {
+        if {$other ne $inst && [overlap $box [box_um [$other getBBox]]] > 0} {
+            result 0 "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# columns and channels
+# Port 0 lies on the drawn bottom edge and the lower left side. North and middle macros face it south
+# (N or FN), south macros face it north (S or FS), and each faces its left side to the core.
+set channel_target [expr {($core_height - $column_span) / 2.0}]
+set channels {}
+foreach side {west east} {
+    set column [lsort -real -decreasing -index 0 [dict get $columns $side]]
+    if {[llength $column] != 3} {
+        result 0 "$side column holds [llength $column] macros (target 3)"
+        continue
+    }
+    set masters [lmap entry $column {[[lindex $entry 1] getMaster] getName}]
+    result [expr {$masters eq [list $history_master $message_master $history_master]}] \
+        "$side column from north to south: [join $masters {, }]"
+    foreach entry $column position {north middle south} {
+        set inst [lindex $entry 1]
+        set orient [$inst getOrient]
+        set faces_channel [expr {$position eq "south" ? $orient in {MX R180} : $orient in {R0 MY}}]
+        set faces_core [expr {$side eq "west" ? $orient in {MY R180} : $orient in {R0 MX}}]
+        result [expr {$faces_channel && $faces_core}] "[$inst getName] ($position $side, $orient) turns port 0 to its channel and the core"
+    }
+    lassign [box_um [[lindex [lindex $column 0] 1] getBBox]] nx1 ny1 nx2 ny2
+    lassign [box_um [[lindex [lindex $column 1] 1] getBBox]] mx1 my1 mx2 my2
+    lassign [box_um [[lindex [lindex $column 2] 1] getBBox]] sx1 sy1 sx2 sy2
+    foreach {level low high} [list upper $my2 $ny1 lower $sy2 $my1] {
+        set width [expr {$high - $low}]
+        result [expr {$width >= $channel_min && abs($width - $channel_target) <= $macro_top_grid}] \
+            [format "%s %s channel %.2f um (at least %.1f, planned %.2f)" $level $side $width $channel_min $channel_target]
+        dict set channels "$level $side" [list [expr {min($nx1, $sx1)}] $low [expr {max($nx2, $sx2)}] $high]
+    }
+}
+
+# starting utilization
+# Cells are counted as they entered placement, from the DEF written after the taps, with the masters
+# that they had then.
+set channel [open $::env(CHECK_START_DEF) r]
+set start_area 0.0
+set start_cells 0
+set in_components 0
+while {[gets $channel line] >= 0} {
+    if {[regexp {^COMPONENTS} $line]} { set in_components 1; continue }
+    if {[regexp {^END COMPONENTS} $line]} break
+    if {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { puts "FAIL  unknown master $master_name in $::env(CHECK_START_DEF)"; exit 1 }
+        if {[$master isBlock]} continue
+        set start_area [expr {$start_area + [master_area $master]}]
+        incr start_cells
+    }
+}
+close $channel
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set utilization [expr {$start_area / $free_area}]
+result [expr {$start_cells > 0 && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "starting utilization %.2f%% (%d cells, %.0f um2 over %.0f um2; target %.0f%% +/- %.0f)" \
+        [expr {100 * $utilization}] $start_cells $start_area $free_area [expr {100 * $target_utilization}] \
+        [expr {100 * $utilization_tolerance}]]
+
+# regions
+set centre_left [expr {$core_left + [um [[$db findMaster $history_master] getWidth]]}]
+set centre_right [expr {$core_right - [um [[$db findMaster $history_master] getWidth]]}]
+if {[dict exists $channels "upper west"] && [dict exists $channels "lower west"]} {
+    set middle_top [lindex [dict get $channels "upper west"] 1]
+    set middle_bottom [lindex [dict get $channels "lower west"] 3]
+    set regions [dict merge $channels [dict create \
+        "north centre" [list $centre_left $middle_top $centre_right $core_top] \
+        "middle band" [list $core_left $middle_bottom $core_right $middle_top] \
+        "south centre" [list $centre_left $core_bottom $centre_right $middle_bottom]]]
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lappend placed [list [box_um [$inst getBBox]] [master_area [$inst getMaster]]]
+    }
+    set macro_boxes [lmap inst [concat $history $message] {box_um [$inst getBBox]}]
+    puts [format "%-14s %12s %12s %8s" region "cells um2" "free um2" density]
+    foreach name [dict keys $regions] {
+        set box [dict get $regions $name]
+        set cells 0.0
+        foreach entry $placed { set cells [expr {$cells + [overlap [lindex $entry 0] $box]}] }
+        set free [expr {[overlap $box $box]}]
+        foreach macro $macro_boxes { set free [expr {$free - [overlap $macro $box]}] }
+        puts [format "%-14s %12.0f %12.0f %7.1f%%" $name $cells $free [expr {100 * $cells / max($free, 1.0)}]]
+    }
+}
+
+# keep-outs
+# Only the sample registers at both ends, each macro's port-0 strip (wrapper cells and their ties) and
+# taps may stand in a channel, besides buffers and inverters on those cells' own nets. Repair puts the
+# latter into the fence of the cells that they drive.
+proc wrapper_cell {name} { regexp {^u_(history|message)[./]u_ram_[^./]+[./]} $name }
+proc allowed_cell {inst} {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [wrapper_cell $name]} { return 1 }
+    if {[string match *_pin_q* $name] || [string match *_channel_q* $name]} { return 1 }
+    if {![is_buffer $inst] && ![is_inverter $inst]} { return 0 }
+    if {[$inst getGroup] ne "NULL"} { return 1 }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm isInputSignal] == 0} continue
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [allowed_driver [$other getInst]]} { return 1 }
+        }
+    }
+    return 0
+}
+proc allowed_driver {inst} {
+    set name [$inst getName]
+    expr {[wrapper_cell $name] || [string match *_pin_q* $name] || [string match *_channel_q* $name]}
+}
+foreach name [dict keys $channels] {
+    set box [dict get $channels $name]
+    set foreign {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {[overlap [box_um [$inst getBBox]] $box] > 0 && ![allowed_cell $inst]} { lappend foreign [$inst getName] }
+    }
+    result [expr {[llength $foreign] == 0}] "$name channel holds [llength $foreign] foreign cells [lrange $foreign 0 4]"
+}
+
+# pins
+set upper_west [dict get $channels "upper west"]
+set lower_west [dict get $channels "lower west"]
+set upper_east [dict get $channels "upper east"]
+set lower_east [dict get $channels "lower east"]
+set pin_sides {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set pins [$bterm getBPins]
+    if {[llength $pins] != 1} { result 0 "$name has [llength $pins] pins"; continue }
+    set pin [lindex $pins 0]
+    set pin_box [lindex [$pin getBoxes] 0]
+    set layer [$pin_box getTechLayer]
+    lassign [box_um [$pin getBBox]] x1 y1 x2 y2
+    set y [expr {($y1 + $y2) / 2}]
+    if {abs($x1 - [lindex $die 0]) < 1e-3} { set edge west } elseif {abs($x2 - [lindex $die 2]) < 1e-3} { set edge east } \
+        elseif {abs($y2 - [lindex $die 3]) < 1e-3} { set edge north } elseif {abs($y1 - [lindex $die 1]) < 1e-3} { set edge south } \
+        else { set edge inside }
+    switch -glob $name {
+        dl_l1_* { set want west; set band $upper_west }
+        dl_l5_* { set want west; set band $lower_west }
+        ul_l1_* { set want east; set band $upper_east }
+        ul_l5_* { set want east; set band $lower_east }
+        scan_in* - scan_out* { set want north; set band {} }
+        default { set want south; set band {} }
+    }
+    set ok [expr {$edge eq $want}]
+    if {[llength $band] && ($y < [lindex $band 1] || $y > [lindex $band 3])} { set ok 0 }
+    set direction [$layer getDirection]
+    if {$edge in {west east} && $direction ne "HORIZONTAL"} { set ok 0 }
+    if {$edge in {north south} && $direction ne "VERTICAL"} { set ok 0 }
+    if {[$layer getRoutingLevel] < 1 || [$layer getRoutingLevel] > 4} { set ok 0 }
+    if {!$ok} {
+        result 0 [format "%s on %s edge at y %.2f on %s (wanted %s edge)" $name $edge $y [$layer getName] $want]
+    }
+    dict incr pin_sides "$edge [$layer getName]"
+}
+result 1 "pins by edge and layer: [join [lmap {key count} $pin_sides {format {%s %d} $key $count}] {, }]"
+
+# routing layers
+# Signals may use met1 to met4. The supply grid may use met1 rails and met4 and met5 straps, plus the
+# fill that the grid puts on met2 and met3 inside its via stacks.
+result [expr {$signal_layers eq {met1 met4}}] "signal layers in the settings: [join $signal_layers { to }]"
+set supply_layers {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set layer [[$wire getTechLayer] getName]
+            if {$layer in {met2 met3} && [$wire getWireShapeType] eq "DRCFILL"} { set layer "$layer via fill" }
+            dict incr supply_layers $layer
+        }
+    }
+}
+set stray [lmap layer [dict keys $supply_layers] {expr {$layer in {met1 met4 met5 "met2 via fill" "met3 via fill"} ? [continue] : $layer}}]
+result [expr {[llength $stray] == 0 && [dict exists $supply_layers met4] && [dict exists $supply_layers met5]}] \
+    "supply grid layers: [join [dict keys $supply_layers] {, }]"
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { incr routed }
+}
+puts "note  $routed signal nets carry wires; their layers are not judged before routing"
+
+# scan chains
+# Each chain is followed from scan_in[i] through the scan inputs to the AND with test_mode that drives
+# scan_out[i]. Repair may put buffers or inverter pairs on these nets, and may reuse a logic inverter
+# for the first of a pair, so the trace passes both and counts inversions.
+proc through_cell {inst} { expr {[is_buffer $inst] || [is_inverter $inst]} }
+proc loads_through_buffers {net} {
+    set loads {}
+    set pending [list $net 0]
+    array set visited {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net parity]
+        if {[info exists visited($net)]} continue
+        set visited($net) 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[through_cell $inst]} {
+                set next_parity [expr {$parity ^ [is_inverter $inst]}]
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [$other getNet] $next_parity }
+                }
+            } else {
+                lappend loads [list $iterm $parity]
+            }
+        }
+    }
+    return $loads
+}
+proc driver_through_buffers {net} {
+    set parity 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] $parity] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL"} { return [list "" $parity] }
+        set inst [$driver getInst]
+        if {![through_cell $inst]} { return [list "" $parity] }
+        set parity [expr {$parity ^ [is_inverter $inst]}]
+        set net [[$inst findITerm A] getNet]
+    }
+    return [list "" $parity]
+}
+proc reaches_port {net name} {
+    set pending [list $net]
+    array set visited {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {[info exists visited($net)]} continue
+        set visited($net) 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $name} { return 1 }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]]} {
+                lappend pending [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return 0
+}
+proc clock_root {net} {
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} { return none }
+        if {[regexp {__s?dlclkp_} [[$driver getMaster] getName]]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[through_cell $driver]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return [$driver getName]
+        }
+    }
+    return none
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {[regexp {__s?df} [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set plain [lmap inst $flops {expr {[regexp {__sdf} [[$inst getMaster] getName]] ? [continue] : [$inst getName]}}]
+result [expr {[llength $plain] == 0}] "flops without scan: [llength $plain] [lrange $plain 0 4]"
+
+array set in_chain {}
+set chain_count 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set chain {}
+    set domains {}
+    set ending ""
+    set inversions 0
+    while {1} {
+        set loads [loads_through_buffers $net]
+        set next {}
+        foreach entry $loads {
+            if {[[[lindex $entry 0] getMTerm] getName] eq "SCD"} { lappend next $entry }
+        }
+        if {[llength $next] > 1} { set ending "forks into [llength $next] scan inputs"; break }
+        if {[llength $next] == 1} {
+            lassign [lindex $next 0] iterm parity
+            incr inversions $parity
+            set flop [$iterm getInst]
+            if {[info exists in_chain($flop)]} { set ending "meets [$flop getName] a second time"; break }
+            set in_chain($flop) $index
+            lappend chain $flop
+            set clock_pin [$flop findITerm CLK]
+            if {$clock_pin eq "NULL"} { set clock_pin [$flop findITerm CLK_N] }
+            set root [clock_root [$clock_pin getNet]]
+            if {$root ni $domains} { lappend domains $root }
+            set net [[$flop findITerm Q] getNet]
+            continue
+        }
+        set gate ""
+        foreach entry $loads {
+            lassign $entry iterm parity
+            set inst [$iterm getInst]
+            if {![regexp {__and2_} [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output eq "NULL"} continue
+            set reaches [reaches_port $output "scan_out\[$index\]"]
+            if {$reaches} { set gate $inst; set gate_pin [[$iterm getMTerm] getName]; incr inversions $parity }
+        }
+        if {$gate eq ""} { set ending "ends without reaching scan_out\[$index\]"; break }
+        set other [expr {$gate_pin eq "A" ? "B" : "A"}]
+        lassign [driver_through_buffers [[$gate findITerm $other] getNet]] source parity
+        if {$source ne "test_mode" || $parity} {
+            set ending "reaches scan_out\[$index\] through an AND without test_mode"
+        }
+        break
+    }
+    incr chain_count
+    set length [llength $chain]
+    set tail [expr {$length ? [[lindex $chain end] getName] : "none"}]
+    set ok [expr {$ending eq "" && $length > 0 && $length <= $scan_chain_max && [llength $domains] == 1}]
+    if {$ok && [string match $synchronizer_first_stages $tail]} { set ok 0; set ending "ends on a synchronizer first stage" }
+    result $ok [format "chain %2d: %3d flops, domain %s, %d inversions, tail %s %s" \
+        $index $length [join $domains /] $inversions $tail $ending]
+}
+result [expr {$chain_count == $scan_chains}] "scan chains: $chain_count (target $scan_chains)"
+set unchained [lmap inst $flops {expr {[info exists in_chain($inst)] ? [continue] : [$inst getName]}}]
+result [expr {[llength $unchained] == 0}] "flops in no chain: [llength $unchained] [lrange $unchained 0 4]"
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set enable_pins 0
+set enable_fanout [llength [$scan_enable getITerms]]
+set pending [list $scan_enable]
+array set visited {}
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[info exists visited($net)]} continue
+    set visited($net) 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst] || [is_inverter $inst]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend pending [$other getNet] }
+            }
+        } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
+            incr enable_pins
+        }
+    }
+}
+result [expr {$enable_fanout <= 64}] "scan_en port net drives $enable_fanout pins directly, $enable_pins SCE pins in all"
+
+puts "floorplan check: $failures failures"
+exit [expr {$failures ? 1 : 0}]

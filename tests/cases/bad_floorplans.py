@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Writes placed DEFs with one floorplan fault each, for the floorplan check's bad-input test."""
+import re
+import sys
+from pathlib import Path
+
+
+def rotate_macro(text):
+    # Turn the first history SRAM a quarter turn.
+    pattern = re.compile(r"(- \S+ sky130_sram_2kbyte_1rw1r_32x512_8 \+ \w+ \( -?\d+ -?\d+ \) )(\w+)( ;)")
+    result, count = pattern.subn(lambda match: match.group(1) + "E" + match.group(3), text, count=1)
+    return result, count
+
+
+def move_pin(text):
+    # Put dl_l1_i[0] on the west edge at y = 100 um, outside its channel.
+    pattern = re.compile(r"(- dl_l1_i\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)", re.S)
+    result, count = pattern.subn(lambda match: match.group(1) + match.group(2) + " 100000" + match.group(4), text, count=1)
+    return result, count
+
+
+def fill_channel(text):
+    # Move one correlator cell into the upper west channel, next to the pin registers.
+    west = re.search(r"- \S+ sky130_sram_2kbyte_1rw1r_32x512_8 \+ \w+ \( (-?\d+) (-?\d+) \) (FN|MY)", text)
+    pattern = re.compile(r"(- \S*u_correlator\S* sky130_fd_sc_hd__\w+ \+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)")
+    if not west:
+        return text, 0
+    y = int(west.group(2)) - 30000
+    result, count = pattern.subn(lambda match: match.group(1) + "300000 " + str(y) + match.group(4), text, count=1)
+    return result, count
+
+
+CASES = {"rotated_macro": rotate_macro, "moved_pin": move_pin, "filled_channel": fill_channel}
+
+
+def main():
+    source, folder = Path(sys.argv[1]), Path(sys.argv[2])
+    folder.mkdir(parents=True, exist_ok=True)
+    text = source.read_text()
+    for name, fault in CASES.items():
+        result, count = fault(text)
+        if count != 1:
+            sys.exit(f"{name}: the fault found nothing to change in {source}")
+        (folder / f"{name}.def").write_text(result)
+        print(f"wrote {folder / name}.def")
+
+
+if __name__ == "__main__":
+    main()

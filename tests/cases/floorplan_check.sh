@@ -1,0 +1,33 @@
+#!/bin/bash
+# The floorplan check must pass the placed design and fail each faulty copy of it.
+set -u
+placed=$1
+start=$2
+folder=$3
+run=${CHECK_RUN:?}
+
+mkdir -p "$folder"
+python3 tests/cases/bad_floorplans.py "$placed" "$folder" || exit 1
+
+passed=0
+failed=0
+expect() {
+    local name=$1 def=$2 want=$3 pattern=$4
+    CHECK_DEF=$def CHECK_START_DEF=$start $run scripts/check_floorplan.tcl > "$folder/$name.log" 2>&1
+    local status=$?
+    if [ "$want" = pass ] && [ $status -eq 0 ]; then
+        echo "ok    $name: passes"; passed=$((passed + 1))
+    elif [ "$want" = fail ] && [ $status -ne 0 ] && grep -q "^FAIL.*$pattern" "$folder/$name.log"; then
+        echo "ok    $name: fails with: $(grep -m1 "^FAIL.*$pattern" "$folder/$name.log")"; passed=$((passed + 1))
+    else
+        echo "wrong $name: exit $status, see $folder/$name.log"; failed=$((failed + 1))
+    fi
+}
+
+expect clean "$placed" pass ""
+expect rotated_macro "$folder/rotated_macro.def" fail "orientation R270"
+expect moved_pin "$folder/moved_pin.def" fail "dl_l1_i\[0\]"
+expect filled_channel "$folder/filled_channel.def" fail "upper west channel holds"
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
