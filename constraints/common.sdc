@@ -80,6 +80,9 @@ if {$test_controls_free} {
     set_max_delay -ignore_clock_latency 10.0 -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
     # Those paths have no hold check, since the two clocks are not timed together.
     set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
+    # test_mode reaches scan_out only through the gates that hold scan_out low outside test mode. It is
+    # static while the tester shifts or captures, and case analysis holds it in every sign-off mode.
+    set_false_path -from [get_ports test_mode] -to [get_ports scan_out*]
 }
 
 # scan ports
