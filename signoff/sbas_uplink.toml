@@ -1,0 +1,77 @@
+# sbas_uplink sign-off configuration
+include = ["signoff/sbas_uplink.limits.toml", "signoff/sbas_uplink.power.toml"]
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/sbas_uplink.v"
+def = "build/final/sbas_uplink.def"
+gds = "build/final/sbas_uplink.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# SRAMs
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
+reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell of the kit can drive, and its setup and hold tables do not change with slew; the pins are held to the SDC's design limit of 1.5 ns"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*"]
+to = ["*u_sync_*.stage1_q*"]
+reason = "apply and access requests and acknowledges are four-phase levels, and the core reset is seen by the bus, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.*.value_q"]
+to = ["u_bridge.pending_q"]
+reason = "the shadow registers stay still while an apply request is up, and the core loads the pending set only after its synchronized apply request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.address_q", "u_ahb.write_q", "u_bridge.access_write_data_q"]
+to = ["u_bridge.request_*"]
+reason = "the bus holds an access's address, direction and write data while its request is up, and the core takes them after its synchronized access request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.holding_q"]
+to = ["u_bridge.access_read_data_q"]
+reason = "the core holds the read data until the bus has seen the acknowledge, and the bus loads it only after its synchronized access acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous and reaches only the core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizer, so the tester drives the core reset directly in shift and capture"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
