@@ -11,32 +11,36 @@ repair_design
 connect_supplies
 
 # legalization
-# The channel blockages turn hard here. They were soft so that global placement and its repair could
-# still use the channels, but the legalizer ignores a soft blockage and would leave cells in them. The
-# taps under them serve no cell and would fail the placement check, so they go.
+# The channel blockages turn into an exclusive region here. They were soft so that global placement and
+# its repair could still use the channels, but the legalizer ignores a soft blockage and would leave
+# cells in them. A hard blockage would cover the channel taps, which signoff needs in every row, so the
+# keep-out is a fence whose only members are those taps.
 set block [ord::get_db_block]
-set hard_boxes {}
+set keepout [odb::dbRegion_create $block channel_keepout]
+$keepout setRegionType EXCLUSIVE
+set keepout_group [odb::dbGroup_create $keepout channel_keepout]
+set keepout_boxes {}
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} continue
     set box [[$blockage getBBox] getBox]
-    lappend hard_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend keepout_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBox_create $keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]
     odb::dbBlockage_destroy $blockage
-    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
-set removed_taps 0
+set keepout_taps 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} continue
     set cell [$inst getBBox]
-    foreach box $hard_boxes {
+    foreach box $keepout_boxes {
         lassign $box x1 y1 x2 y2
-        if {[$cell xMin] < $x2 && $x1 < [$cell xMax] && [$cell yMin] < $y2 && $y1 < [$cell yMax]} {
-            odb::dbInst_destroy $inst
-            incr removed_taps
+        if {$x1 <= [$cell xMin] && [$cell xMax] <= $x2 && $y1 <= [$cell yMin] && [$cell yMax] <= $y2} {
+            $keepout_group addInst $inst
+            incr keepout_taps
             break
         }
     }
 }
-puts "channel blockages made hard: [llength $hard_boxes], taps removed under them: $removed_taps"
+puts "channel keep-out: [llength $keepout_boxes] boxes, $keepout_taps taps inside"
 
 # A tie cell that abuts some cells breaks the kit's npc.2 rule, so it gets a site of room on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_cell_padding -right $tie_cell_padding
