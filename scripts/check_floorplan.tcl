@@ -39,7 +39,7 @@ proc overlap {a b} {
 }
 proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
 proc is_buffer {inst} { regexp {__(clk)?buf_|__(clk)?dlygate} [[$inst getMaster] getName] }
-proc is_inverter {inst} { regexp {__(clk)?inv_} [[$inst getMaster] getName] }
+proc is_inverter {inst} { regexp {__(clk)?inv_|__bufinv_} [[$inst getMaster] getName] }
 
 # outline
 set core [box_um [$block getCoreArea]]
