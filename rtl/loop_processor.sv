@@ -4,8 +4,9 @@
 // and round-trip errors for L1 and then L5, lets the ionosphere estimator
 // update, and then steers and interpolates both frequencies. Every product
 // goes through one pipelined multiplier and every quotient through one
-// serial divider. The work registers are clocked only during a pass, and
-// each word of the register file only when it is written.
+// serial divider, and each step does at most one add, compare or clamp on
+// the work registers. The work registers are clocked only during a pass,
+// and each word of the register file only when it is written.
 
 module loop_processor
   import sbas_pkg::config_t;
@@ -83,17 +84,20 @@ module loop_processor
   // so a product is read three steps after its operands are presented.
   localparam logic [2:0] MULTIPLY_LATENCY = 3'd3;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     DUMP_WAIT,
     CARRIER_LOAD,
     CARRIER_ABS,
     SQUARE,
     CODE_PREPARE,
+    CODE_MAGNITUDE,
+    DIVIDE_CHECK,
     DIVIDE_START,
     DIVIDE_WAIT,
     GAIN,
     ERROR_DIFFERENCE,
+    ERROR_COMPARE,
     ERROR_WRAP,
     IONO_CLEAR,
     IONO_UPDATE,
@@ -239,13 +243,13 @@ module loop_processor
     if (state == GAIN) begin
       unique case (count)
         3'd0: multiplier_a = band_config.k_carrier_i;
-        3'd1: multiplier_a = band_config.k_carrier_p;
+        3'd2: multiplier_a = band_config.k_carrier_p;
         default: multiplier_a = band_config.k_code;
       endcase
-      multiplier_b = (count == 3'd2) ? 18'(signed'(d_code[band])) : 18'(signed'(d_carrier[band]));
+      multiplier_b = (count == 3'd3) ? 18'(signed'(d_code[band])) : 18'(signed'(d_carrier[band]));
     end else if (state == STEER) begin
-      multiplier_a = (count == 3'd1) ? band_config.k_uplink_code : band_config.k_uplink_carrier;
-      multiplier_b = (count == 3'd1) ? work_a[17:0] : work_b[17:0];
+      multiplier_a = (count == 3'd3) ? band_config.k_uplink_code : band_config.k_uplink_carrier;
+      multiplier_b = (count == 3'd3) ? work_a[17:0] : work_b[17:0];
     end
   end
 
@@ -258,22 +262,23 @@ module loop_processor
 
   logic signed [31:0] product_shift8;
   logic signed [31:0] product_shift16;
+  logic [31:0]        acc_stepped;
 
   assign product_shift8 = 32'(product >>> 8);
   assign product_shift16 = 32'(product >>> 16);
+  assign acc_stepped = work_a[31:0] + product_shift8;
 
   // discriminator operands
   logic [WORK_WIDTH-1:0] power_sum;
   logic [WORK_WIDTH:0]   power_difference;
-  logic [WORK_WIDTH-1:0] power_difference_magnitude;
 
   assign power_sum = work_a + work_b;
   assign power_difference = {1'b0, work_a} - {1'b0, work_b};
-  assign power_difference_magnitude = power_difference[WORK_WIDTH] ? work_b - work_a : work_a - work_b;
 
   // divider
   logic                      discriminator;
   logic                      division_trivial;
+  logic                      trivial_next;
   logic                      divider_start;
   logic                      divider_busy;
   logic [WORK_WIDTH-1:0]     divider_remainder;
@@ -285,7 +290,7 @@ module loop_processor
   logic [17:0]               delta_carrier_magnitude;
 
   assign discriminator = division == CARRIER_DISCRIMINATOR || division == CODE_DISCRIMINATOR;
-  assign division_trivial = discriminator && (sign_zero || work_a >= work_b);
+  assign trivial_next = discriminator && (sign_zero || work_a >= work_b);
   assign divider_start = state == DIVIDE_START && !division_trivial;
   assign delta_code_magnitude = magnitude18(work_a[17:0]);
   assign delta_carrier_magnitude = magnitude18(work_b[17:0]);
@@ -357,51 +362,44 @@ module loop_processor
   assign interpolation_word = interpolation_base + (quotient[47:0] ^ {48{interpolation_negative}}) + 48'(interpolation_negative);
 
   // round-trip error
-  logic signed [WORK_WIDTH-1:0] error_difference;
+  // The wrap is decided in its own step, which leaves the correction (minus
+  // C, C or 0) in work_b for the add that follows.
   logic signed [WORK_WIDTH-1:0] code_period;
   logic signed [WORK_WIDTH-1:0] code_half_period;
-  logic signed [WORK_WIDTH-1:0] error_wrapped;
+  logic signed [WORK_WIDTH-1:0] error_above;
+  logic signed [WORK_WIDTH-1:0] error_below;
+  logic signed [WORK_WIDTH-1:0] error_correction;
+  logic [31:0]                  error_wrapped;
 
-  assign error_difference = signed'(work_a);
   assign code_period = WORK_WIDTH'({band_config.code_length, 18'd0});
   assign code_half_period = WORK_WIDTH'({band_config.code_length, 17'd0});
+  assign error_above = signed'(work_a) - code_half_period;
+  assign error_below = signed'(work_a) + code_half_period;
 
   always_comb begin
-    error_wrapped = error_difference;
-    if (error_difference >= code_half_period) begin
-      error_wrapped = error_difference - code_period;
-    end else if (error_difference < -code_half_period) begin
-      error_wrapped = error_difference + code_period;
+    error_correction = '0;
+    if (!error_above[WORK_WIDTH-1]) begin
+      error_correction = -code_period;
+    end else if (error_below[WORK_WIDTH-1]) begin
+      error_correction = code_period;
     end
   end
 
-  // uplink steering and target, code first, then carrier
-  logic               steer_first;
-  logic signed [33:0] steer_error;
-  logic signed [17:0] steer_error_saturated;
-  logic [31:0]        target_u;
-  logic [31:0]        target_s;
-  logic [31:0]        target_old;
-  logic [31:0]        target_new;
-  logic signed [31:0] target_step;
+  assign error_wrapped = work_a[31:0] + work_b[31:0];
 
-  // TARGET - E - U is clamped from its full width, not from a 32-bit wrap.
-  assign steer_first = count == 3'd0;
-  assign steer_error = steer_first
-      ? 34'(signed'(band_config.target_code)) - 34'(signed'(e_code[band])) - 34'(signed'(u_code[band]))
-      : 34'(signed'(band_config.target_carrier)) - 34'(signed'(e_carrier[band])) - 34'(signed'(u_carrier[band]));
-  assign steer_error_saturated = saturate18(40'(steer_error));
+  // uplink steering and target
+  logic [31:0]        steer_code_used;
+  logic [31:0]        steer_carrier_used;
+  logic [31:0]        u_held;
+  logic [31:0]        u_stepped;
+  logic [31:0]        u_next;
 
-  assign target_u = steer_first ? u_code[band] : u_carrier[band];
-  assign target_s = !active_config.common.iono_en ? 32'd0 : steer_first ? steer_code : steer_carrier;
-  assign target_old = steer_first ? t_code[band] : t_carrier[band];
-  assign target_new = target_u + target_s;
-  assign target_step = signed'(target_u + target_s - target_old);
+  assign steer_code_used = active_config.common.iono_en ? steer_code : 32'd0;
+  assign steer_carrier_used = active_config.common.iono_en ? steer_carrier : 32'd0;
 
-  logic [31:0] u_stepped;
-  logic [31:0] u_next;
-
-  assign u_stepped = (count == MULTIPLY_LATENCY + 3'd1 ? u_code[band] : u_carrier[band]) + product_shift16;
+  // U(k) waits in work_a (code) and work_b (carrier) for its product.
+  assign u_held = count[0] ? work_b[31:0] : work_a[31:0];
+  assign u_stepped = u_held + product_shift16;
 
   always_comb begin
     if (!active_config.common.loop_en) begin
@@ -409,7 +407,7 @@ module loop_processor
     end else if (compare_valid) begin
       u_next = u_stepped;
     end else begin
-      u_next = count == MULTIPLY_LATENCY + 3'd1 ? u_code[band] : u_carrier[band];
+      u_next = u_held;
     end
   end
 
@@ -421,6 +419,7 @@ module loop_processor
     if (!rst_n) begin
       state <= IDLE;
       division <= CARRIER_DISCRIMINATOR;
+      division_trivial <= 1'b0;
       band <= 1'b0;
       count <= '0;
       any_start <= 1'b0;
@@ -436,7 +435,7 @@ module loop_processor
         state <= DUMP_WAIT;
         band <= 1'b0;
         count <= '0;
-        cycle_count <= '0;
+        cycle_count <= 16'd1;
         any_start <= |{start_mod, start_trk};
       end else begin
         unique case (state)
@@ -457,7 +456,7 @@ module loop_processor
             end
           end
           CARRIER_ABS: begin
-            state <= DIVIDE_START;
+            state <= DIVIDE_CHECK;
             division <= CARRIER_DISCRIMINATOR;
           end
           SQUARE: begin
@@ -466,8 +465,15 @@ module loop_processor
             end
           end
           CODE_PREPARE: begin
-            state <= DIVIDE_START;
+            state <= CODE_MAGNITUDE;
+          end
+          CODE_MAGNITUDE: begin
+            state <= DIVIDE_CHECK;
             division <= CODE_DISCRIMINATOR;
+          end
+          DIVIDE_CHECK: begin
+            division_trivial <= trivial_next;
+            state <= DIVIDE_START;
           end
           DIVIDE_START, DIVIDE_WAIT: begin
             if (!division_done) begin
@@ -477,7 +483,7 @@ module loop_processor
                 CARRIER_DISCRIMINATOR: state <= SQUARE;
                 CODE_DISCRIMINATOR: state <= GAIN;
                 CODE_INTERPOLATION: begin
-                  state <= DIVIDE_START;
+                  state <= DIVIDE_CHECK;
                   division <= CARRIER_INTERPOLATION;
                 end
                 CARRIER_INTERPOLATION: begin
@@ -489,14 +495,17 @@ module loop_processor
             count <= '0;
           end
           GAIN: begin
-            if (count == MULTIPLY_LATENCY + 3'd2) begin
+            if (count == MULTIPLY_LATENCY + 3'd3) begin
               state <= ERROR_DIFFERENCE;
             end
           end
           ERROR_DIFFERENCE: begin
             if (history_ready) begin
-              state <= ERROR_WRAP;
+              state <= ERROR_COMPARE;
             end
+          end
+          ERROR_COMPARE: begin
+            state <= ERROR_WRAP;
           end
           ERROR_WRAP: begin
             state <= band ? IONO_CLEAR : CARRIER_LOAD;
@@ -519,14 +528,14 @@ module loop_processor
             count <= '0;
           end
           STEER: begin
-            if (count == MULTIPLY_LATENCY + 3'd2) begin
+            if (count == MULTIPLY_LATENCY + 3'd4) begin
               state <= TARGET;
               count <= '0;
             end
           end
           TARGET: begin
-            if (count == 3'd1) begin
-              state <= DIVIDE_START;
+            if (count == 3'd2) begin
+              state <= DIVIDE_CHECK;
               division <= CODE_INTERPOLATION;
             end
           end
@@ -537,14 +546,15 @@ module loop_processor
   end
 
   // cycle counts
+  // cycle_count already includes the edge that writes the last word.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loop_cycles_last <= '0;
       loop_cycles_worst <= '0;
     end else if (finish && !event_now) begin
-      loop_cycles_last <= cycle_count + 16'd1;
-      if (cycle_count + 16'd1 > loop_cycles_worst) begin
-        loop_cycles_worst <= cycle_count + 16'd1;
+      loop_cycles_last <= cycle_count;
+      if (cycle_count > loop_cycles_worst) begin
+        loop_cycles_worst <= cycle_count;
       end
     end
   end
@@ -582,28 +592,80 @@ module loop_processor
           default: ;
         endcase
       end
+
+      // E - L and E + L, then the size of E - L
       CODE_PREPARE: begin
         sign_negative <= power_difference[WORK_WIDTH];
-        sign_zero <= power_difference == '0;
-        work_a <= power_difference_magnitude;
+        sign_zero <= work_a == work_b;
+        work_a <= power_difference[WORK_WIDTH-1:0];
         work_b <= power_sum;
       end
+      CODE_MAGNITUDE: begin
+        if (sign_negative) begin
+          work_a <= -work_a;
+        end
+      end
+
+      // ACC(k+1), then the carrier rate beside it and the code rate
+      GAIN: begin
+        unique case (count)
+          3'd0: begin
+            work_a <= WORK_WIDTH'(acc[band]);
+            work_b <= WORK_WIDTH'(band_config.trk_carrier_rate);
+          end
+          MULTIPLY_LATENCY + 3'd0: work_a <= WORK_WIDTH'(acc_stepped);
+          MULTIPLY_LATENCY + 3'd1: work_a <= WORK_WIDTH'(work_a[31:0] + work_b[31:0]);
+          MULTIPLY_LATENCY + 3'd2: work_b <= WORK_WIDTH'(band_config.trk_code_rate);
+          default: ;
+        endcase
+      end
+
       ERROR_DIFFERENCE: begin
         work_a <= WORK_WIDTH'(signed'({1'b0, meas_code}) - signed'({1'b0, hist_code}));
       end
-      STEER: begin
-        if (count == 3'd0) begin
-          work_a <= WORK_WIDTH'(steer_error_saturated);
-        end else if (count == 3'd1) begin
-          work_b <= WORK_WIDTH'(steer_error_saturated);
-        end
+      ERROR_COMPARE: begin
+        work_b <= error_correction;
       end
+
+      // TARGET - E, minus U(k), clamp, then U(k) for the product
+      STEER: begin
+        unique case (count)
+          3'd0: begin
+            work_a <= WORK_WIDTH'(signed'(band_config.target_code)) - WORK_WIDTH'(signed'(e_code[band]));
+            work_b <= WORK_WIDTH'(signed'(band_config.target_carrier)) - WORK_WIDTH'(signed'(e_carrier[band]));
+          end
+          3'd1: begin
+            work_a <= work_a - WORK_WIDTH'(signed'(u_code[band]));
+            work_b <= work_b - WORK_WIDTH'(signed'(u_carrier[band]));
+          end
+          3'd2: begin
+            work_a <= WORK_WIDTH'(saturate18(40'(signed'(work_a))));
+            work_b <= WORK_WIDTH'(saturate18(40'(signed'(work_b))));
+          end
+          MULTIPLY_LATENCY + 3'd2: begin
+            work_a <= WORK_WIDTH'(u_code[band]);
+            work_b <= WORK_WIDTH'(u_carrier[band]);
+          end
+          default: ;
+        endcase
+      end
+
+      // T(k+1), then T(k+1) - T(k), then the clamp
       TARGET: begin
-        if (count == 3'd0) begin
-          work_a <= WORK_WIDTH'(saturate18(40'(target_step)));
-        end else begin
-          work_b <= WORK_WIDTH'(saturate18(40'(target_step)));
-        end
+        unique case (count)
+          3'd0: begin
+            work_a <= WORK_WIDTH'(u_code[band] + steer_code_used);
+            work_b <= WORK_WIDTH'(u_carrier[band] + steer_carrier_used);
+          end
+          3'd1: begin
+            work_a <= WORK_WIDTH'(work_a[31:0] - t_code[band]);
+            work_b <= WORK_WIDTH'(work_b[31:0] - t_carrier[band]);
+          end
+          default: begin
+            work_a <= WORK_WIDTH'(saturate18(40'(signed'(work_a[31:0]))));
+            work_b <= WORK_WIDTH'(saturate18(40'(signed'(work_b[31:0]))));
+          end
+        endcase
       end
       default: ;
     endcase
@@ -613,22 +675,20 @@ module loop_processor
   // A start clears ACC, U and T at the event edge itself, before the pass uses them.
   logic [31:0] acc_next;
   logic [31:0] u_write;
-  logic [31:0] t_write;
+  logic [31:0] t_code_write;
+  logic [31:0] t_carrier_write;
   logic [31:0] trk_carrier_next;
   logic [31:0] trk_code_next;
   logic [31:0] e_code_next;
   logic [31:0] e_carrier_next;
 
-  assign acc_next = event_now || !trk_running[band] ? 32'd0 : acc[band] + product_shift8;
+  assign acc_next = event_now || !trk_running[band] ? 32'd0 : acc_stepped;
   assign u_write = event_now ? 32'd0 : u_next;
-  assign t_write = event_now ? 32'd0 : target_new;
-  assign trk_carrier_next = trk_running[band]
-      ? band_config.trk_carrier_rate + acc[band] + product_shift8
-      : band_config.trk_carrier_rate;
-  assign trk_code_next = trk_running[band]
-      ? band_config.trk_code_rate + product_shift8
-      : band_config.trk_code_rate;
-  assign e_code_next = compare_valid ? error_wrapped[31:0] : 32'd0;
+  assign t_code_write = event_now ? 32'd0 : work_a[31:0];
+  assign t_carrier_write = event_now ? 32'd0 : work_b[31:0];
+  assign trk_carrier_next = trk_running[band] ? work_a[31:0] + product_shift8 : work_b[31:0];
+  assign trk_code_next = trk_running[band] ? work_b[31:0] + product_shift8 : work_b[31:0];
+  assign e_code_next = compare_valid ? error_wrapped : 32'd0;
   assign e_carrier_next = compare_valid ? meas_carrier - hist_carrier : 32'd0;
 
   // register file
@@ -652,7 +712,7 @@ module loop_processor
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (here && state == GAIN && count == MULTIPLY_LATENCY + 3'd1),
+      .enable  (here && state == GAIN && count == MULTIPLY_LATENCY + 3'd2),
       .d       (trk_carrier_next),
       .q       (trk_carrier_word[f])
     );
@@ -661,7 +721,7 @@ module loop_processor
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (here && state == GAIN && count == MULTIPLY_LATENCY + 3'd2),
+      .enable  (here && state == GAIN && count == MULTIPLY_LATENCY + 3'd3),
       .d       (trk_code_next),
       .q       (trk_code_word[f])
     );
@@ -706,7 +766,7 @@ module loop_processor
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (event_now ? start_mod[f] : here && state == STEER && count == MULTIPLY_LATENCY + 3'd1),
+      .enable  (event_now ? start_mod[f] : here && state == STEER && count == MULTIPLY_LATENCY + 3'd3),
       .d       (u_write),
       .q       (u_code[f])
     );
@@ -715,7 +775,7 @@ module loop_processor
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (event_now ? start_mod[f] : here && state == STEER && count == MULTIPLY_LATENCY + 3'd2),
+      .enable  (event_now ? start_mod[f] : here && state == STEER && count == MULTIPLY_LATENCY + 3'd4),
       .d       (u_write),
       .q       (u_carrier[f])
     );
@@ -724,8 +784,8 @@ module loop_processor
       .clk     (clk),
       .rst_n   (rst_n),
       .scan_en (scan_en),
-      .enable  (event_now ? start_mod[f] : here && state == TARGET && count == 3'd0),
-      .d       (t_write),
+      .enable  (event_now ? start_mod[f] : here && state == TARGET && count == 3'd1),
+      .d       (t_code_write),
       .q       (t_code[f])
     );
 
@@ -734,7 +794,7 @@ module loop_processor
       .rst_n   (rst_n),
       .scan_en (scan_en),
       .enable  (event_now ? start_mod[f] : here && state == TARGET && count == 3'd1),
-      .d       (t_write),
+      .d       (t_carrier_write),
       .q       (t_carrier[f])
     );
 
@@ -789,7 +849,7 @@ module loop_processor
       assert (!busy);
     end
     if (busy) begin
-      assert (cycle_count < 16'd4000);
+      assert (cycle_count <= 16'd4000);
     end
   end
 

@@ -1,4 +1,4 @@
-// Restoring divider, one quotient bit per cycle
+// Non-restoring divider, one quotient bit per cycle
 
 module serial_divider #(
   parameter int DIVISOR_WIDTH = 37,
@@ -18,15 +18,21 @@ module serial_divider #(
   // A start takes a remainder that must be below the divisor. After `steps`
   // cycles the low `steps` bits of quotient hold
   // floor((remainder_init * 2^steps + top `steps` bits of dividend) / divisor).
-  logic [DIVISOR_WIDTH-1:0] remainder;
-  logic [DIVISOR_WIDTH-1:0] divisor_q;
-  logic [5:0]               steps_left;
-  logic [DIVISOR_WIDTH:0]   partial;
-  logic [DIVISOR_WIDTH:0]   difference;
+  // The remainder is kept signed in [-divisor, divisor), and a negative one
+  // adds the divisor back in the next step instead of being restored, so no
+  // choice follows the adder. The quotient bits are those of the restoring
+  // form.
+  logic signed [DIVISOR_WIDTH:0]   remainder;
+  logic [DIVISOR_WIDTH-1:0]        divisor_q;
+  logic [5:0]                      steps_left;
+  logic signed [DIVISOR_WIDTH+1:0] partial;
+  logic signed [DIVISOR_WIDTH+1:0] step_divisor;
+  logic signed [DIVISOR_WIDTH+1:0] next_remainder;
 
-  // trial subtraction
+  // trial step
   assign partial = {remainder, quotient[QUOTIENT_WIDTH-1]};
-  assign difference = partial - {1'b0, divisor_q};
+  assign step_divisor = signed'({2'b00, divisor_q});
+  assign next_remainder = remainder[DIVISOR_WIDTH] ? partial + step_divisor : partial - step_divisor;
 
   // control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,16 +52,12 @@ module serial_divider #(
   // bottom of the same register.
   always_ff @(posedge clk) begin
     if (start) begin
-      remainder <= remainder_init;
+      remainder <= signed'({1'b0, remainder_init});
       divisor_q <= divisor;
       quotient <= dividend;
     end else if (busy) begin
-      if (!difference[DIVISOR_WIDTH]) begin
-        remainder <= difference[DIVISOR_WIDTH-1:0];
-      end else begin
-        remainder <= partial[DIVISOR_WIDTH-1:0];
-      end
-      quotient <= {quotient[QUOTIENT_WIDTH-2:0], !difference[DIVISOR_WIDTH]};
+      remainder <= next_remainder[DIVISOR_WIDTH:0];
+      quotient <= {quotient[QUOTIENT_WIDTH-2:0], !next_remainder[DIVISOR_WIDTH+1]};
     end
   end
 
