@@ -92,3 +92,35 @@ test-check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS)
 
 clean-layout:
 	rm -rf build/floorplan build/pdn build/taps build/global_place build/place build/check_floorplan build/tests/floorplan_check
+
+# continuous integration
+# The function checks and the layout run side by side. The layout ends with equivalence, the early
+# sign-off on the placed DEF and the floorplan check, and the committed power feed points must match the
+# outline just built.
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_THREADS := 6
+
+.PHONY: ci ci-function ci-layout signoff-early power-sources-check
+
+ci:
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-function > build/ci/function.log 2>&1 & function_pid=$$!; \
+	$(MAKE) --no-print-directory ci-layout; layout_status=$$?; \
+	wait $$function_pid; function_status=$$?; \
+	tail -25 build/ci/function.log; \
+	echo "function checks: exit $$function_status, layout checks: exit $$layout_status"; \
+	test $$function_status -eq 0 -a $$layout_status -eq 0
+
+ci-function:
+	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+
+ci-layout: place check-floorplan eqcheck signoff-early power-sources-check
+
+signoff-early: build/place/sbas_uplink_placed.def
+	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early
+
+power-sources-check: build/pdn/sbas_uplink.def
+	@mkdir -p build/ci
+	python3 scripts/power_sources.py build/pdn/feed_points.tsv build/ci/sbas_uplink.power.toml
+	@diff -q build/ci/sbas_uplink.power.toml signoff/sbas_uplink.power.toml || \
+	  { echo "signoff/sbas_uplink.power.toml is stale: rerun scripts/power_sources.py"; exit 1; }
