@@ -100,7 +100,7 @@ clean-layout:
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_THREADS := 6
 
-.PHONY: ci ci-function ci-layout signoff-early power-sources-check
+.PHONY: ci ci-function ci-layout signoff-early power-sources-check picture
 
 ci:
 	@mkdir -p build/ci
@@ -124,3 +124,10 @@ power-sources-check: build/pdn/sbas_uplink.def
 	python3 scripts/power_sources.py build/pdn/feed_points.tsv build/ci/sbas_uplink.power.toml
 	@diff -q build/ci/sbas_uplink.power.toml signoff/sbas_uplink.power.toml || \
 	  { echo "signoff/sbas_uplink.power.toml is stale: rerun scripts/power_sources.py"; exit 1; }
+
+# layout picture
+PICTURE_DEF ?= build/place/sbas_uplink_placed.def
+PICTURE_PNG ?= doc/images/placed.png
+
+picture: $(PICTURE_DEF)
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
