@@ -42,9 +42,11 @@ module correlator (
   end
 
   // dump
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_dump_gate (
     .clk         (clk),
-    .enable      (epoch_first),
+    .enable      (epoch_first || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (dump_clk)
   );

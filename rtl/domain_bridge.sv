@@ -222,9 +222,11 @@ module domain_bridge
   end
 
   // pending set
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_gate_pending (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (copy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -274,9 +276,11 @@ module domain_bridge
   end
 
   // active set
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_gate_active (
     .clk         (clk),
-    .enable      (event_now && take_q),
+    .enable      (event_now && take_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (active_clk)
   );
@@ -296,7 +300,7 @@ module domain_bridge
   assign invalidate = invalidate_q;
 
   always_ff @(posedge clk) begin
-    if (!core_reset_q && !pending_valid_q && !take_q) begin
+    if (rst_n && !core_reset_q && !pending_valid_q && !take_q) begin
       assert (pending_q == active_q);
     end
   end

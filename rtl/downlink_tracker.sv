@@ -328,10 +328,10 @@ module downlink_tracker
 
   // event checks
   always @(posedge clk) begin
-    if (event_now && start) begin
+    if (rst_n && event_now && start) begin
       assert (code_phase == '0 && chip_index == '0 && carrier_phase == '0 && carrier_cycles == '0);
     end
-    if (event_now) begin
+    if (rst_n && event_now) begin
       assert (run_ahead_q == enable_next);
     end
   end

@@ -139,10 +139,10 @@ module epoch_timer (
   // Every event that is not forced comes exactly EVENT_DELAY edges after a rising edge at the strobe
   // pin register, and every spacing stays within the two limits.
   always @(posedge clk) begin
-    if (event_now_q && !event_forced_q) begin
+    if (rst_n && event_now_q && !event_forced_q) begin
       assert ($past(epoch_rise, EVENT_DELAY - 1));
     end
-    if (event_now_q && had_event_q) begin
+    if (rst_n && event_now_q && had_event_q) begin
       assert (since_event_q >= SHORTEST_EPOCH - 17'd1);
       assert (since_event_q < LONGEST_EPOCH);
     end

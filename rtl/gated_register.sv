@@ -13,9 +13,11 @@ module gated_register #(
 
   logic gated_clk;
 
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (enable),
+    .enable      (enable || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -180,9 +180,11 @@ module history_store (
   // so the event's entries are held here for the loop processor.
   logic hold_clk;
 
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (core_access == CORE_CAPTURE),
+    .enable      (core_access == CORE_CAPTURE || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -218,7 +220,7 @@ module history_store (
 
   // checks
   always_ff @(posedge clk) begin
-    if (event_now) begin
+    if (rst_n && event_now) begin
       assert (core_access == CORE_IDLE);
     end
   end

@@ -232,13 +232,13 @@ module iono_estimator
   // An update must not arrive while one is running, and the errors given with it must hold until
   // the last of them has been taken into the multiplier.
   always @(posedge clk) begin
-    if (multiply_start) begin
+    if (rst_n && multiply_start) begin
       assert (!multiply_busy);
     end
-    if (update && !clear) begin
+    if (rst_n && update && !clear) begin
       assert (phase_q == IDLE);
     end
-    if ((phase_q == MULTIPLY || phase_q == WAIT_PRODUCT) && !product_index_q[2]) begin
+    if (rst_n && (phase_q == MULTIPLY || phase_q == WAIT_PRODUCT) && !product_index_q[2]) begin
       assert (e_code_l1 == $past(e_code_l1));
       assert (e_code_l5 == $past(e_code_l5));
       assert (e_carrier_l1 == $past(e_carrier_l1));

@@ -845,10 +845,10 @@ module loop_processor
 
   // checks
   always_ff @(posedge clk) begin
-    if (event_now) begin
+    if (rst_n && event_now) begin
       assert (!busy);
     end
-    if (busy) begin
+    if (rst_n && busy) begin
       assert (cycle_count <= 16'd4000);
     end
   end

@@ -316,9 +316,11 @@ module message_store (
 
   // Protocol checks
   always_ff @(posedge clk) begin
-    assert (!(bus_request && bus_pending_q));
+    if (rst_n) begin
+      assert (!(bus_request && bus_pending_q));
+    end
     for (int band = 0; band < 2; band++) begin
-      if (bit_take[band] && byte_end[band] && read_kind_q[band][2] != READ_START) begin
+      if (rst_n && bit_take[band] && byte_end[band] && read_kind_q[band][2] != READ_START) begin
         assert (prefetch_ready_q[band]);
       end
     end

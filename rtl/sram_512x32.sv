@@ -67,9 +67,11 @@ module sram_512x32 (
     end
   end
 
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_gate_capture (
     .clk         (clk),
-    .enable      (capture_q),
+    .enable      (capture_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (capture_clk)
   );

@@ -132,9 +132,11 @@ module uplink_modulator
   assign live_code = {chip_index, code_phase[47:30]};
   assign live_carrier = {carrier_cycles, carrier_phase[47:32]};
 
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (event_state_q),
+    .enable      (event_state_q || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (snapshot_clk)
   );
@@ -298,9 +300,11 @@ module uplink_modulator
   logic [7:0][9:0] coefficients_q;
   logic            coefficient_clk;
 
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (event_delay_q[3]),
+    .enable      (event_delay_q[3] || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
@@ -404,7 +408,7 @@ module uplink_modulator
   // After event_now with a start both NCOs must stand at zero, which fixes
   // the first sample of a run at 11 edges after the event.
   always_ff @(posedge clk) begin
-    if (start_state_q) begin
+    if (rst_n && start_state_q) begin
       assert (code_phase == '0 && chip_index == '0 && carrier_phase == '0 && carrier_cycles == '0);
     end
   end
