@@ -13,6 +13,7 @@
     "rtl/domain_bridge.sv",
     "rtl/downlink_tracker.sv",
     "rtl/epoch_timer.sv",
+    "rtl/gated_register.sv",
     "rtl/history_store.sv",
     "rtl/iono_estimator.sv",
     "rtl/l5_code_generator.sv",
@@ -70,7 +71,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=apply_race",
+      "+test=round_trip",
+      "+test=epoch_limits",
+      "+test=message_slots",
+      "+test=bus_errors",
+      "+test=ionosphere"
     ]
   },
   "spec": "doc/interface.rst",
