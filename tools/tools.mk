@@ -105,3 +105,7 @@ build/eqcheck/pass: build/eqcheck/inputs.sha256
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck ended with $$status, which is no pass"; exit 1; fi
 	echo "$(EQUIV_NETLIST)" > $@
+
+# testbench in the simulator
+# Every run of design.json's bench, four-state, from the kit's cell and SRAM models.
+SIM_BENCH = $(SIM_RUN) -f tb/kit.f -f tb/files.f --top sbas_uplink_tb --timescale 1ns/1ps --seed 1
