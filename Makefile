@@ -131,3 +131,15 @@ PICTURE_PNG ?= doc/images/placed.png
 
 picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
+
+# testbench in the simulator
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: sim
+sim:
+	@mkdir -p build/sim
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(SIM_BENCH) +test=$$run +period_ns=12.218 > build/sim/$$run.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 20 build/sim/$$run.log | grep -c '^BENCH PASS')" -eq 1 ]; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL (exit $$code)"; status=1; fi; \
+	done; exit $$status
