@@ -48,7 +48,7 @@ step that shows the fix.
        with an acknowledge. Shadow writes wait only during the copy. A
        status bit shows a pending set. The core latches each status
        read into a holding register.
-     - ``apply_status`` run: shadow writes during an apply, and a status
+     - ``apply_race`` run: shadow writes during an apply, and a status
        read in the cycle before an epoch
    * - 4
      - serious
