@@ -997,21 +997,22 @@ module sbas_uplink_tb;
     loop_epoch = epoch;
     loop_round_trip = round_trip;
 
-    // L1: 0.25 chip per cycle
-    write_band(0, MOD_CODE_RATE, 32'h4000_0000);
-    write_band(0, MOD_CARRIER_RATE, 32'h0400_0000);
-    write_band(0, TRK_CODE_RATE, 32'h4000_0000);
-    write_band(0, TRK_CARRIER_RATE, 32'h0400_0000);
-    write_band(0, CODE_CONFIG, {8'h0, 8'd4, 2'b0, 14'(epoch / 16)});
+    // L1: 5/16 chip per cycle, so chips take three and four cycles in turn, five code periods and one
+    // symbol per epoch. The small odd parts of the rates keep the NCOs' low bits in play.
+    write_band(0, MOD_CODE_RATE, 32'h5000_0081);
+    write_band(0, MOD_CARRIER_RATE, 32'h0400_0123);
+    write_band(0, TRK_CODE_RATE, 32'h5000_0081);
+    write_band(0, TRK_CARRIER_RATE, 32'h0400_0123);
+    write_band(0, CODE_CONFIG, {8'h0, 8'd5, 2'b0, 14'(epoch / 16)});
     write_band(0, MOD_CODE_INIT, 32'h2C5);
     write_band(0, TRK_CODE_INIT, 32'h2C5);
 
-    // L5: 0.5 chip per cycle, tracking the pilot
-    write_band(1, MOD_CODE_RATE, 32'h8000_0000);
-    write_band(1, MOD_CARRIER_RATE, 32'h0300_0000);
-    write_band(1, TRK_CODE_RATE, 32'h8000_0000);
-    write_band(1, TRK_CARRIER_RATE, 32'h0300_0000);
-    write_band(1, CODE_CONFIG, {8'h0, 8'd4, 2'b0, 14'(epoch / 8)});
+    // L5: 5/8 chip per cycle, tracking the pilot
+    write_band(1, MOD_CODE_RATE, 32'hA000_0081);
+    write_band(1, MOD_CARRIER_RATE, 32'h0300_0321);
+    write_band(1, TRK_CODE_RATE, 32'hA000_0081);
+    write_band(1, TRK_CARRIER_RATE, 32'h0300_0321);
+    write_band(1, CODE_CONFIG, {8'h0, 8'd5, 2'b0, 14'(epoch / 8)});
     write_band(1, MOD_CODE_INIT, 32'h15C4_0A3B);
     write_band(1, TRK_CODE_INIT, 32'h15C4);
 
@@ -1406,6 +1407,24 @@ module sbas_uplink_tb;
     for (int band = 0; band < 2; band++)
       check_slot(band, 0);
     check_slot(0, 5);
+
+    // Release with the strobe already high. The strobe pin register is cleared in reset, so the core
+    // takes the strobe as a rising edge at its first edge out of reset, two edges after core_rst_n
+    // rises. That fixes the first event and so the length of the next epoch.
+    stop_strobes();
+    core_cycles(20);
+    core_reset_assert();
+    strobe_hold = 1'b1;
+    core_cycles(8);
+    core_reset_release();
+    wait_events(1);
+    core_cycles(20);
+    strobe_hold = 1'b0;
+    single_strobe(last_event_edge + 5321);
+    wait_core_window(200);
+    bus_check(EPOCH_LENGTH);
+    bus_check(EPOCH_COUNT);
+    check_core_registers();
   endtask
 
   task automatic release_bus_reset_with(input int count);
@@ -1967,7 +1986,14 @@ module sbas_uplink_tb;
 
     workload_common(2);
     write_shadow(IONO_CONFIG, 32'd1);
-    set_relay(1, 32'h0800_0000, 32'd0);
+    // Zero carrier rates leave the round-trip carrier errors within the estimator's 18-bit input range.
+    // With a carrier rate the tracker's cycle count runs a whole round trip of cycles ahead of the
+    // command it is compared with, and the errors saturate.
+    for (int band = 0; band < 2; band++) begin
+      write_band(band, MOD_CARRIER_RATE, 32'h0);
+      write_band(band, TRK_CARRIER_RATE, 32'h0);
+    end
+    set_relay(1, 32'h0800_0000, 32'd8590);
     apply_at_next(start);
 
     // The estimator from the first valid comparison on
@@ -1997,6 +2023,14 @@ module sbas_uplink_tb;
       fail($sformatf("IONO_SMOOTHED 0x%08h at the first update, code difference 0x%08h", iono_smoothed,
                      wrap_difference()));
     for (int epoch = 1; epoch < 3; epoch++) begin
+      wait_epoch(start + epoch);
+      check_steering();
+    end
+
+    // Carrier phase steps on L5 alone move the L5 carrier error from epoch to epoch, so the carrier
+    // difference, and not only its L1 half, reaches the smoothed value.
+    for (int epoch = 3; epoch < 7; epoch++) begin
+      relay.phase[1] += 32'h0200_0000 * epoch;
       wait_epoch(start + epoch);
       check_steering();
     end
