@@ -66,3 +66,12 @@ flops and taps, macros aside.
      -
      - 505,642
      - `002-first-placement.rst <002-first-placement.rst>`_
+   * - 6
+     - bench and mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - `003-mutants.rst <003-mutants.rst>`_
