@@ -63,7 +63,8 @@ the only timing.
 accumulators, two dump registers and their adders, about 450 cells, so
 one step moves the block by about 900 cells. It is set from the first
 synthesis to come nearest 38,000 cells, and throughput does not depend on
-it.
+it. That synthesis gave 40,105 logic cells at 7 correlators and 38,274 at
+5 (runs 1 and 2 in ``runs/``), so ``CORRELATORS`` is 5.
 
 Clocks and resets
 =================
@@ -199,7 +200,10 @@ project measures ours with its own floorplan check.
 
 The six macros take 1.545 mm2. With A mm2 of cells the core area is
 1.545 + A / 0.48 mm2 and the core height is H = sqrt(that / 1.3). For
-example, 0.50 mm2 of cells gives a core of 1,834 by 1,411 um. The die is
+example, 0.50 mm2 of cells gives a core of 1,834 by 1,411 um. The first
+placement (run 5) took in 0.506 mm2 of cells and gave a core of 1,838.62
+by 1,414.40 um and a die of 1,858.86 by 1,436.16 um, with the margins
+rounded up to whole sites and rows. The die is
 the core plus a 10 um margin on every side, which carries the routes to
 the pins and port-1 ties on the macros' outer edges, so the macros sit
 flush with the core.
@@ -210,7 +214,9 @@ south. They keep their drawn orientation or a mirror of it (N, FN, FS or
 S), never a quarter turn, so their met4 pins stay on the top and bottom
 edges and their met3 pins on the sides. Two horizontal channels separate
 the three macros of a column, each (H - 1,299.5 um) / 2 wide, 55 um at
-the example above. The columns fit only while the channels keep at least
+the example above. In run 5 the channels are 57.24 and 59.56 um, because
+each SRAM's top edge sits 1.15 um above a multiple of 6.9 um, where the
+grid's straps route clean. The columns fit only while the channels keep at least
 45 um, the width that the lower channels' 126 signals need on met1 and
 met3, which needs H of at least 1,390 um or at least 0.46 mm2 of cells.
 If the synthesized area is smaller, the floorplan is redesigned with a
