@@ -37,7 +37,7 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
 endef
 
-.PHONY: FORCE synth eqcheck
+.PHONY: FORCE synth equivalence
 FORCE:
 
 # synthesis
@@ -66,7 +66,7 @@ build/synth/sbas_uplink.v: build/synth/inputs.sha256
 EQUIV_NETLIST = $(firstword $(wildcard build/place/sbas_uplink_placed.v) build/synth/sbas_uplink.v)
 EQUIV_WALL_S := 3600
 
-eqcheck: build/eqcheck/pass
+equivalence: build/eqcheck/pass
 
 build/eqcheck/inputs.sha256: build/synth/sbas_uplink.v FORCE
 	$(call write_stamp,$(EQUIV_NETLIST) build/synth/sbas_uplink.v build/synth/inputs.sha256 tools/drop_ports.tcl,\
