@@ -114,7 +114,7 @@ ci:
 ci-function:
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
-ci-layout: place check-floorplan eqcheck signoff-early power-sources-check
+ci-layout: place check-floorplan equivalence signoff-early power-sources-check
 
 signoff-early: build/place/sbas_uplink_placed.def
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --early $< --out build/signoff_early

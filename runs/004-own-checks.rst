@@ -38,7 +38,7 @@ them.
    * - synthesis constraint reading
      - an SDC line that synthesis can't run
      - ``synthesis did not read every constraint``
-   * - equivalence (``make eqcheck``)
+   * - equivalence (``make equivalence``)
      - one ``and2`` of the netlist changed to ``or2``
      - NOT-EQUIVALENT, exit 1
    * - testbench
