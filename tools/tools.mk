@@ -109,3 +109,9 @@ build/eqcheck/pass: build/eqcheck/inputs.sha256
 # testbench in the simulator
 # Every run of design.json's bench, four-state, from the kit's cell and SRAM models.
 SIM_BENCH = $(SIM_RUN) -f tb/kit.f -f tb/files.f --top sbas_uplink_tb --timescale 1ns/1ps --seed 1
+
+# scan shift and reset checks
+# The scan check gives the kit's flops a unit delay. In a zero-delay netlist a flop behind a clock gate
+# sees its edge a few delta cycles after its neighbour on the raw clock and could take the new value.
+SCAN_SIM = $(SIM_RUN) -f tb/kit.f -DUNIT_DELAY=\#1 -nospecify --top scan_shift_tb --timescale 1ns/1ps --seed 1
+RESET_SIM = $(SIM_RUN) -f tb/kit.f -nospecify --top reset_xcheck_tb --timescale 1ns/1ps --seed 1
