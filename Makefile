@@ -143,3 +143,53 @@ sim:
 	  if [ $$code -eq 0 ] && [ "$$(tail -n 20 build/sim/$$run.log | grep -c '^BENCH PASS')" -eq 1 ]; then echo "$$run: pass"; \
 	  else echo "$$run: FAIL (exit $$code)"; status=1; fi; \
 	done; exit $$status
+
+# scan shift and reset checks
+# The scan check shifts a random pattern through every chain of the stitched netlist. The reset check
+# runs four-state from unknown registers, the RTL by default or a netlist given as RESET_DESIGN. Each
+# test- target breaks its input on purpose and passes only if the check then fails as it should.
+SCAN_NETLIST ?= build/place/sbas_uplink_placed.v
+SCAN_CHAINS ?= build/global_place/scan_chains.tsv
+RESET_DESIGN ?= $(shell tclsh tools/design_json.tcl $(DESIGN_JSON) sources)
+RESET_BROKEN := build/reset_check/broken
+
+.PHONY: scan-check test-scan-check reset-check test-reset-check
+
+scan-check: $(SCAN_NETLIST)
+	python3 scripts/scan_shift_check.py check --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --simulator "$(SCAN_SIM)" --out build/scan_check/run
+
+test-scan-check: $(SCAN_NETLIST)
+	@for mode in cut skip ungate; do \
+	  python3 scripts/scan_shift_check.py break --netlist $(SCAN_NETLIST) --mode $$mode \
+	    --output build/scan_check/$$mode/netlist.v || exit 1; \
+	  python3 scripts/scan_shift_check.py check --netlist build/scan_check/$$mode/netlist.v \
+	    --chains $(SCAN_CHAINS) --simulator "$(SCAN_SIM)" --out build/scan_check/$$mode \
+	    > build/scan_check/$$mode/report.txt 2>&1 && { echo "$$mode: the check passed a broken chain"; exit 1; }; \
+	  grep -qE '^SCAN SHIFT FAIL: (1 of 32 chains, scan_out held|0 of 32 chains, scan_out not held)' \
+	    build/scan_check/$$mode/report.txt \
+	    || { echo "$$mode: the check failed for another reason"; cat build/scan_check/$$mode/report.txt; exit 1; }; \
+	  echo "$$mode: $$(grep -m1 'ERROR' build/scan_check/$$mode/report.txt)"; \
+	done
+
+define run_reset_check
+	@mkdir -p $(1)
+	@$(RESET_SIM) $(2) tb/reset_xcheck_tb.sv > $(1)/log.txt 2>&1; echo "exit $$?" > $(1)/status.txt
+	@grep -E '^(ERROR|FATAL|RESET XCHECK|[0-9. ]+ ns:)' $(1)/log.txt | head -40 > $(1)/report.txt; \
+	  cat $(1)/status.txt >> $(1)/report.txt; cat $(1)/report.txt
+endef
+
+reset-check:
+	$(call run_reset_check,build/reset_check/run,$(RESET_DESIGN))
+	@grep -qx 'exit 0' build/reset_check/run/status.txt && \
+	  test "$$(grep -c '^RESET XCHECK PASS' build/reset_check/run/log.txt)" -eq 1
+
+# The broken copy loses the reset of the L1 and L5 valid pin registers.
+test-reset-check:
+	rm -rf $(RESET_BROKEN) && mkdir -p $(RESET_BROKEN) && cp -r rtl $(RESET_BROKEN)/
+	sed -i '/^ *ul_valid_pin_q <= 1.b0;$$/d' $(RESET_BROKEN)/rtl/uplink_modulator.sv
+	@test $$(diff rtl/uplink_modulator.sv $(RESET_BROKEN)/rtl/uplink_modulator.sv | grep -c '^<') -eq 1 \
+	  || { echo "the reset line to remove was not found exactly once"; exit 1; }
+	$(call run_reset_check,$(RESET_BROKEN),$(patsubst rtl/%,$(RESET_BROKEN)/rtl/%,$(RESET_DESIGN)))
+	@grep -qx 'exit 0' $(RESET_BROKEN)/status.txt && { echo "the check passed a broken reset"; exit 1; }; \
+	  grep -q '^ERROR.*ul_l[15]_valid is x' $(RESET_BROKEN)/log.txt && grep -q '^RESET XCHECK FAIL' $(RESET_BROKEN)/log.txt
