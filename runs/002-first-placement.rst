@@ -46,7 +46,7 @@ it out, with that reason written above the exception.
      - 58.2%
 
 Starting utilization is 47.89% (505,642 um2 of cells over 1,055,844 um2
-of core less macros). The 32 chains hold 274 to 319 flops each, 28 on
+of core less macros). The 32 chains hold 286 to 302 flops each, 28 on
 ``core_clk`` and 4 on ``hclk``.
 
 Worst setup paths after run 5 (slow corner, ``func``, ideal clocks,
