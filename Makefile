@@ -144,6 +144,69 @@ sim:
 	  else echo "$$run: FAIL (exit $$code)"; status=1; fi; \
 	done; exit $$status
 
+# clock tree, routing and finish
+.PHONY: cts route finish clock-report clean-route
+
+cts: build/cts/sbas_uplink.def
+route: build/route/sbas_uplink.def
+finish: build/final/sbas_uplink.gds
+
+build/cts/inputs.sha256: build/place/sbas_uplink_placed.def FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/cts.tcl,$(PNR_RUN))
+
+build/cts/sbas_uplink.def: build/cts/inputs.sha256
+	$(call run_stage,cts)
+
+# run-time SRAM LEFs with antenna gate areas
+# The kit's SRAM LEFs state no antenna values, so antenna repair would never protect a net into a macro.
+# The routing and finish stages read copies that give every input pin a gate area.
+SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
+ANTENNA_LEFS := build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+build/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
+	@mkdir -p $(@D)
+	sed '/^ *DIRECTION INPUT *;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@.new
+	@inputs=$$(grep -c '^ *DIRECTION INPUT *;' $<); areas=$$(grep -c 'ANTENNAGATEAREA 0.06 ;' $@.new); \
+	  if [ $$inputs -eq 0 ] || [ $$inputs -ne $$areas ]; then \
+	    echo "$@: $$inputs input pins but $$areas gate areas"; rm -f $@.new; exit 1; fi
+	mv $@.new $@
+
+build/route/inputs.sha256: build/cts/sbas_uplink.def $(ANTENNA_LEFS) FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(ANTENNA_LEFS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(PNR_RUN))
+
+build/route/sbas_uplink.def: build/route/inputs.sha256
+	$(call run_stage,route)
+
+build/finish/inputs.sha256: build/route/sbas_uplink.def $(ANTENNA_LEFS) FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(ANTENNA_LEFS) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(PNR_RUN))
+
+build/final/sbas_uplink.def: build/finish/inputs.sha256
+	$(call run_stage,finish)
+
+build/final/sbas_uplink.v: build/final/sbas_uplink.def
+
+build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/settings.tcl $(ANTENNA_LEFS)
+	MERGE_DEF=$< MERGE_GDS=$@ python3 flow/merge_gds.py > build/finish/merge_gds.log 2>&1 \
+	  || { tail -20 build/finish/merge_gds.log; rm -f $@; exit 1; }
+	@tail -3 build/finish/merge_gds.log
+
+# clock report
+CLOCK_REPORT_DEF ?= build/cts/sbas_uplink.def
+
+CLOCK_REPORT_CORNERS := slow typical fast
+
+clock-report: $(CLOCK_REPORT_DEF) $(MACRO_LIBS)
+	@mkdir -p build/clock_report
+	@status=0; for corner in $(CLOCK_REPORT_CORNERS); do \
+	  CLOCK_REPORT_DEF=$(CLOCK_REPORT_DEF) CLOCK_REPORT_CORNER=$$corner FLOW_SDC=$(FLOW_SDC) \
+	    $(CHECK_RUN) scripts/clock_report.tcl > build/clock_report/$$corner.log 2>&1 || status=1; \
+	  grep -E '^(layout|core_clk|hclk|utilization|clock report|FAIL)' build/clock_report/$$corner.log \
+	    || tail -5 build/clock_report/$$corner.log; \
+	done; exit $$status
+
+clean-route:
+	rm -rf build/cts build/route build/finish build/final build/lef build/clock_report
+
 # scan shift and reset checks
 # The scan check shifts a random pattern through every chain of the stitched netlist. The reset check
 # runs four-state from unknown registers, the RTL by default or a netlist given as RESET_DESIGN. Each

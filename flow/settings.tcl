@@ -70,3 +70,39 @@ set scan_chains 32
 set scan_chain_max 400
 set scan_clock_ports {core_clk hclk}
 set scan_and_master sky130_fd_sc_hd__and2_2
+
+# clock tree, routing and finish stages
+
+# clock tree
+set fast_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+# Setup is repaired to 0.46 ns, just over the 0.454 ns between 12.218 and 11.764 ns, so that the 85 MHz
+# revision stays a timing ECO.
+set setup_margin 0.46
+# The flow reads the fast corner's wires with nominal RC, and sign-off with minimum RC, so hold keeps
+# 0.15 ns in hand.
+set hold_margin 0.15
+
+# routing
+set signal_layer_range met1-met4
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set repair_slew_margin 10
+set repair_cap_margin 10
+set diode_master sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+# Run-time copies of the SRAM LEFs with a gate area on every input, so that antenna repair sees the
+# nets into the macros (see the Makefile).
+set antenna_macro_lefs {build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef}
+set rcx_rules $platform_dir/rcx_patterns.rules
+# The clock report extracts each corner as sign-off does, from the kit's rules.
+set rc_rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rc_rules [dict create \
+    slow $rc_rule_dir/rules.openrcx.sky130A.max.calibre \
+    typical $rc_rule_dir/rules.openrcx.sky130A.nom.calibre \
+    fast $rc_rule_dir/rules.openrcx.sky130A.min.calibre]
+
+# finish
+set fill_masters {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set cell_gds $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set macro_gds [list $sram_dir/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds $sram_dir/gds/sky130_sram_1kbyte_1rw1r_8x1024_8.gds]
+set layer_tech $platform_dir/sky130hd.lyt

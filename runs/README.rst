@@ -9,6 +9,13 @@ placement figures use the platform's wire model on placed cells, so they
 are estimates until extraction. Area is the standard-cell area with scan
 flops and taps, macros aside.
 
+From run 7 on, timing comes from the router's extraction under the flow
+constraints, which leave ``scan_en`` and ``test_mode`` free, and hold is
+at the fast corner (ff, -40 C, 1.95 V). Sign-off's ``func`` figures
+follow in brackets where it was run. Overflow is in routing tracks over
+the adjusted capacity after the last global route, DRC is the detailed
+router's count, and area includes the clock and repair cells.
+
 .. list-table::
    :header-rows: 1
 
@@ -75,3 +82,57 @@ flops and taps, macros aside.
      -
      -
      - `003-mutants.rst <003-mutants.rst>`_
+   * - 7
+     - detailed routing
+     - -0.372 (router's extraction)
+     - -0.57
+     - +0.123
+     - 929
+     - 0
+     - 555,904
+     - `005-first-route.rst <005-first-route.rst>`_
+   * - 8
+     - detailed routing, repair on global routes
+     - +0.256 (sign-off +0.720)
+     - 0
+     - +0.133 (sign-off +0.123)
+     - 1,049
+     - 0
+     - 565,578
+     - `005-first-route.rst <005-first-route.rst>`_
+   * - 9
+     - detailed routing, placement density 0.50 (trial)
+     - +0.681
+     - 0
+     - +0.143
+     - 588
+     - 0
+     - 578,833
+     - `005-first-route.rst <005-first-route.rst>`_
+   * - 10
+     - GDS, SRAM read buffers kept in the strips
+     - +0.256 (sign-off +0.847)
+     - 0
+     - +0.122 (sign-off +0.120)
+     - 954
+     - 0
+     - 566,685
+     - `005-first-route.rst <005-first-route.rst>`_
+   * - 11
+     - GDS, trees without a skew bound
+     - -0.108 on the flow's ``scan_en`` bound (sign-off +1.544)
+     - -46.3
+     - +0.131 (sign-off +0.141)
+     - 1,766
+     - 0
+     - 573,397
+     - `005-first-route.rst <005-first-route.rst>`_
+   * - 12
+     - GDS, port buffers
+     - -0.099 on the flow's ``scan_en`` bound (sign-off +1.109)
+     - -3.46
+     - +0.136 (sign-off +0.137)
+     - 1,420
+     - 0
+     - 573,088
+     - `005-first-route.rst <005-first-route.rst>`_

@@ -1,0 +1,106 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# slow and fast corners
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $antenna_macro_lefs { read_lef $lef }
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner fast $fast_lib
+foreach lib $macro_libs {
+    read_liberty -corner slow $lib
+    read_liberty -corner fast $lib
+}
+read_def build/cts/$design_top.def
+file mkdir build/route
+
+# constraints on the built tree
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# global route
+# The adjustments are set here and not before placement, because the placer reads them too and would
+# inflate the cells of a flat block until it overflows.
+set_routing_layers -signal $signal_layer_range
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file build/route/congestion.rpt -verbose
+
+# repair on global routes
+# Detours and the SRAM output wires show up only now, so limits and timing are repaired once more and
+# the touched nets are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > build/route/global_route_slack.rpt
+report_tns -digits 3 >> build/route/global_route_slack.rpt
+report_worst_slack -min -digits 3 >> build/route/global_route_slack.rpt
+report_tns -min -digits 3 >> build/route/global_route_slack.rpt
+
+global_route -start_incremental
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# SRAM output buffers
+# A buffer that the repair puts on a dout0 net must stay next to the pin, which allows only 27.6 fF.
+# The port-0 strip is an exclusive region, so the legalizer would push a new buffer out of it, over
+# 300 um away. New cells on those nets join the wrapper's strip first.
+set block [ord::get_db_block]
+set joined 0
+foreach macro [$block getInsts] {
+    if {![is_macro $macro]} continue
+    regsub {[./]u_macro$} [$macro getName] {} wrapper
+    set group [$block findGroup [string map {. _} $wrapper]]
+    if {$group eq "NULL"} { error "no port-0 strip for [$macro getName]" }
+    foreach pin [$macro getITerms] {
+        if {![string match dout0* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+        foreach load [[$pin getNet] getITerms] {
+            set cell [$load getInst]
+            if {$cell eq $macro || [$cell getGroup] ne "NULL"} continue
+            $group addInst $cell
+            incr joined
+        }
+    }
+}
+puts "cells joined to the port-0 strips: $joined"
+
+detailed_placement
+global_route -end_incremental -congestion_report_file build/route/congestion_repaired.rpt
+connect_supplies
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3 > build/route/repaired_slack.rpt
+report_tns -digits 3 >> build/route/repaired_slack.rpt
+report_worst_slack -min -digits 3 >> build/route/repaired_slack.rpt
+report_tns -min -digits 3 >> build/route/repaired_slack.rpt
+
+# antennas
+repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+connect_supplies
+check_placement -verbose
+check_antennas -report_file build/route/antenna_global.rpt
+
+# detailed route
+detailed_route -output_drc build/route/drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file build/route/antenna.rpt]
+puts "antenna violations after detailed routing: $antenna_count"
+
+# timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef build/route/$design_top.spef
+read_spef build/route/$design_top.spef
+report_checks -path_delay max -scenes slow -group_path_count 5 > build/route/setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 > build/route/hold.rpt
+report_worst_slack -max -digits 3 > build/route/slack.rpt
+report_tns -digits 3 >> build/route/slack.rpt
+report_worst_slack -min -digits 3 >> build/route/slack.rpt
+report_tns -min -digits 3 >> build/route/slack.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > build/route/limits.rpt
+report_design_area > build/route/area.rpt
+
+write_checkpoint route
