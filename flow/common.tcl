@@ -131,3 +131,30 @@ proc connect_supplies {} {
     global_connect
     check_supply_pins
 }
+
+# SRAM output cells
+# A cell that repair puts on a dout0 net must stay next to the pin, which allows only 27.6 fF. The
+# port-0 strip is an exclusive region, so the legalizer would push a new cell out of it, over 300 um
+# away. New cells on those nets join the wrapper's strip before each legalization, and a fixed one is
+# freed so that it can be moved into it.
+proc join_sram_output_cells {} {
+    set block [ord::get_db_block]
+    set joined 0
+    foreach macro [$block getInsts] {
+        if {![is_macro $macro]} continue
+        regsub {[./]u_macro$} [$macro getName] {} wrapper
+        set group [$block findGroup [string map {. _} $wrapper]]
+        if {$group eq "NULL"} { error "no port-0 strip for [$macro getName]" }
+        foreach pin [$macro getITerms] {
+            if {![string match dout0* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
+            foreach load [[$pin getNet] getITerms] {
+                set cell [$load getInst]
+                if {$cell eq $macro || [$cell getGroup] ne "NULL"} continue
+                $group addInst $cell
+                if {[$cell getPlacementStatus] eq "FIXED"} { $cell setPlacementStatus PLACED }
+                incr joined
+            }
+        }
+    }
+    return $joined
+}

@@ -42,10 +42,70 @@ foreach inst [$block getInsts] {
 }
 puts "channel keep-out: [llength $keepout_boxes] boxes, $keepout_taps taps inside"
 
+# SRAM read capture
+# dout0 drives at most 27.6 fF, so each capture register is put right beside its own pin, on the channel
+# side of the macro, before legalization, and stays there from then on.
+set captures {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[is_macro $inst]} { lappend macros $inst }
+}
+foreach inst $macros {
+    set macro_box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![string match dout0* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] != 1} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $loads] pins, expected its capture register alone"
+        }
+        set capture [[lindex $loads 0] getInst]
+        # Buffers that global placement's repair put between the pin and the register go again, so
+        # the pin drives the register directly.
+        while {[is_buffer $capture]} {
+            set buffer_net [[$capture findITerm X] getNet]
+            set sinks {}
+            foreach load [$buffer_net getITerms] {
+                if {[$load isInputSignal]} { lappend sinks $load }
+            }
+            [$capture findITerm A] disconnect
+            [$capture findITerm X] disconnect
+            foreach sink $sinks {
+                $sink disconnect
+                $sink connect $net
+            }
+            odb::dbInst_destroy $capture
+            odb::dbNet_destroy $buffer_net
+            if {[llength $sinks] != 1} {
+                error "[$inst getName]/[[$iterm getMTerm] getName] drives [llength $sinks] pins behind its buffer"
+            }
+            set capture [[lindex $sinks 0] getInst]
+        }
+        set pin [$iterm getBBox]
+        set width [[$capture getMaster] getWidth]
+        set height [[$capture getMaster] getHeight]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2 - $width / 2}]
+        if {[$pin yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin yMax]} {
+            set y [expr {[$macro_box yMin] - [dbu $macro_halo] - $height}]
+        } else {
+            set y [expr {[$macro_box yMax] + [dbu $macro_halo]}]
+        }
+        $capture setLocation $x $y
+        $capture setPlacementStatus PLACED
+        lappend captures $capture
+    }
+}
+puts "SRAM capture registers put beside their pins: [llength $captures]"
+
 # A tie cell that abuts some cells breaks the kit's npc.2 rule, so it gets a site of room on each side.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_cell_padding -right $tie_cell_padding
 detailed_placement
 check_placement -verbose
+foreach capture $captures { $capture setPlacementStatus FIRM }
 
 # reports
 estimate_parasitics -placement

@@ -46,26 +46,8 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # SRAM output buffers
-# A buffer that the repair puts on a dout0 net must stay next to the pin, which allows only 27.6 fF.
-# The port-0 strip is an exclusive region, so the legalizer would push a new buffer out of it, over
-# 300 um away. New cells on those nets join the wrapper's strip first.
 set block [ord::get_db_block]
-set joined 0
-foreach macro [$block getInsts] {
-    if {![is_macro $macro]} continue
-    regsub {[./]u_macro$} [$macro getName] {} wrapper
-    set group [$block findGroup [string map {. _} $wrapper]]
-    if {$group eq "NULL"} { error "no port-0 strip for [$macro getName]" }
-    foreach pin [$macro getITerms] {
-        if {![string match dout0* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} continue
-        foreach load [[$pin getNet] getITerms] {
-            set cell [$load getInst]
-            if {$cell eq $macro || [$cell getGroup] ne "NULL"} continue
-            $group addInst $cell
-            incr joined
-        }
-    }
-}
+set joined [join_sram_output_cells]
 puts "cells joined to the port-0 strips: $joined"
 
 detailed_placement
@@ -79,7 +61,12 @@ report_worst_slack -min -digits 3 >> build/route/repaired_slack.rpt
 report_tns -min -digits 3 >> build/route/repaired_slack.rpt
 
 # antennas
+# Repair may put repeaters in place of diodes, and those need legal places inside the right fences.
+global_route -start_incremental
 repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
+join_sram_output_cells
+detailed_placement
+global_route -end_incremental
 connect_supplies
 check_placement -verbose
 check_antennas -report_file build/route/antenna_global.rpt

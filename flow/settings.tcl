@@ -61,7 +61,7 @@ set tap_distance 14
 
 # placement
 set signal_layers {met1 met4}
-set place_density 0.60
+set place_density 0.50
 set tie_cell_padding 1
 set synchronizer_first_stages {*u_sync_*stage1_q*}
 
