@@ -67,8 +67,14 @@ if {$test_clocking} {
     # core_rst_n is asynchronous outside test mode and feeds the reset synchronizer, so its wire is
     # bounded like a crossing.
     set_max_delay -ignore_clock_latency 10.0 -from [get_ports core_rst_n]
-    # A hold check means nothing for an asynchronous input.
-    set_false_path -hold -from [get_ports core_rst_n]
+    if {$core_reset_removal} {
+        # The test modes time core_rst_n as an ordinary input with no minimum delay, so the flow keeps
+        # its removal check at the reset synchronizer and lets hold repair pad that path.
+        set_input_delay {*}$core_reference -min 0.0 [get_ports core_rst_n]
+    } else {
+        # A hold check means nothing for an asynchronous input.
+        set_false_path -hold -from [get_ports core_rst_n]
+    }
 }
 
 # test controls

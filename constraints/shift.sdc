@@ -5,10 +5,12 @@ set hclk_period $test_period
 set setup_uncertainty_core 1.2
 set setup_uncertainty_bus 1.2
 set test_clocking 1
+set core_reset_removal 0
 set test_controls_free 0
 
-# scan chains shifting, both controls high
+# test mode on while the chains shift
 set_case_analysis 1 [get_ports test_mode]
+# scan enable high while the chains shift
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
