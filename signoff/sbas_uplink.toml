@@ -22,15 +22,25 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # SRAMs
+# The layout was routed against run-time copies of the kit's LEFs that state an antenna gate area on
+# every input pin, which the kit's views lack.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
 reason = "the SRAM Liberty limits these pins to 0.04 ns of slew, which no cell of the kit can drive, and its setup and hold tables do not change with slew; the pins are held to the SDC's design limit of 1.5 ns"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ, which a slave that serves every transfer alike never needs; the port stays so that the bus connects as AHB-Lite defines it"
 
 # crossings
 [[crossing]]
@@ -75,3 +85,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
+
+# outline at RTL freeze
+# The die that 48% starting utilization gave at the freeze (1,858.86 by 1,436.16 um), so that a later
+# change can't grow it unnoticed.
+[[goal]]
+figure = "die_area_um2"
+max = 2669621
