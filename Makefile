@@ -97,7 +97,7 @@ clean-layout:
 # The function checks and the layout run side by side. The layout ends with equivalence, the early
 # sign-off on the placed DEF and the floorplan check, and the committed power feed points must match the
 # outline just built.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 6
 
 .PHONY: ci ci-function ci-layout signoff-early power-sources-check picture
@@ -162,6 +162,9 @@ build/cts/sbas_uplink.def: build/cts/inputs.sha256
 # The routing and finish stages read copies that give every input pin a gate area.
 SRAM_LEF_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef
 ANTENNA_LEFS := build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+# signoff reads the same copies for the macros
+signoff-early: $(ANTENNA_LEFS)
 
 build/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
 	@mkdir -p $(@D)
@@ -256,3 +259,24 @@ test-reset-check:
 	$(call run_reset_check,$(RESET_BROKEN),$(patsubst rtl/%,$(RESET_BROKEN)/rtl/%,$(RESET_DESIGN)))
 	@grep -qx 'exit 0' $(RESET_BROKEN)/status.txt && { echo "the check passed a broken reset"; exit 1; }; \
 	  grep -q '^ERROR.*ul_l[15]_valid is x' $(RESET_BROKEN)/log.txt && grep -q '^RESET XCHECK FAIL' $(RESET_BROKEN)/log.txt
+
+# sign-off
+# Builds the routed block, runs the project's own checks on it, then the whole sign-off. Every step
+# runs even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_FULL_THREADS := 8
+SIGNOFF_FLAGS ?=
+
+.PHONY: signoff
+signoff: finish
+	@mkdir -p build/signoff_steps
+	@status=0; \
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/final/sbas_uplink.v > build/signoff_steps/scan.log 2>&1 \
+	  || { echo "scan shift check: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory reset-check RESET_DESIGN=build/final/sbas_uplink.v > build/signoff_steps/reset.log 2>&1 \
+	  || { echo "reset check: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=build/final/sbas_uplink.def > build/signoff_steps/clock.log 2>&1 \
+	  || { echo "clock report: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan > build/signoff_steps/floorplan.log 2>&1 \
+	  || { echo "floorplan check: FAIL"; status=1; }; \
+	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
