@@ -136,3 +136,12 @@ router's count, and area includes the clock and repair cells.
      - 0
      - 573,088
      - `005-first-route.rst <005-first-route.rst>`_
+   * - 13
+     - whole sign-off
+     - (sign-off +0.993)
+     - 0
+     - (sign-off +0.109)
+     -
+     - 15 markers in the kit's deck
+     - 554,835
+     - `006-first-signoff.rst <006-first-signoff.rst>`_
