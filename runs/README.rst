@@ -2,6 +2,11 @@
 Runs
 ====
 
+The RTL is frozen at commit ``2ce42d4`` (``CORRELATORS`` = 5). At the
+freeze 48% starting utilization gives a die of 1,858.86 by 1,436.16 um
+(2,669,620 um2) around a core of 1,838.62 by 1,414.40 um. From run 13 on,
+an RTL change needs a reason from a report, a review or a failing test.
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
