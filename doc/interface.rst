@@ -112,9 +112,9 @@ Epochs
 The epoch timer samples ``epoch_strobe`` in a pin register. Let E be the
 edge at which the pin register first sees the strobe high after seeing
 it low. The dump event of that strobe is edge D = E + 4. Every unit acts
-on dump events: correlators dump, NCOs load new words, snapshots are
-taken, the history is written, a pending configuration takes effect and
-the loop processor starts.
+on dump events: the trackers report their last code period's sums, NCOs
+load new words, snapshots are taken, the history is written, a pending
+configuration takes effect and the loop processor starts.
 
 The spacing of two dump events is D(k) - D(k-1) cycles. A strobe whose
 dump event would come less than 5,000 cycles after the previous dump
@@ -355,18 +355,36 @@ is paired with the tracker state e, and with p = ``P_carrier(e)[47:38]``::
 Let r(e) be the tracker's code bit of state e, with states before the
 start counting as bit 0. With the spacing S = ``SPACING`` + 1 (1 to 8
 samples), correlator j (0 to ``CORRELATORS`` - 1) uses the replica bit
-r(e - j S) and adds wI and wQ times its amplitude into two 28-bit
-accumulators (wrap28). Correlator 0 is the earliest. The prompt
+r(e - j S). Correlator 0 is the earliest. The prompt
 correlator is P = (``CORRELATORS`` - 1) / 2, the early one P - 1 and the
 late one P + 1.
 
-The dump at event k holds the sums over the samples of edges D(k-1) to
-D(k) - 1 of which the tracker state runs. The dump registers (``DUMP_*``)
-take these sums 4 cycles after the event and keep them until 4 cycles
-after the next one. A stopped tracker adds nothing, so its dumps read 0
-from the event after the stop. A tracker's snapshots at event k
-(the measured code and carrier phase, ``MEAS_*``) are taken from its
-NCOs like a modulator's.
+The correlators integrate over the code periods of the tracker's own
+replica, not over epochs. A period begins at the state in which the
+tracker starts and at every state in which its chip index returns to 0,
+and it ends with the state before the next period begins. A period that
+a stop or a restart cuts short never ends. The period sums of
+correlator j add wI(e) and wQ(e) times the amplitude of r(e - j S) over
+the states e of one period, each on 28 bits (wrap28).
+
+The dump at event k holds the period sums of the last period that ended
+at state D(k) - 2 or earlier, within the run of the tracker that
+contains state D(k) - 1. It is 0 when the tracker does not run in state
+D(k) - 1 or no period of that run has ended by state D(k) - 2. The dump
+registers (``DUMP_*``) take these sums 4 cycles after the event and keep
+them until 4 cycles after the next one.
+
+When the replica follows the received code, a period spans exactly one
+code period of the downlink, so a dump never straddles a symbol change
+of the relayed message, wherever the symbol edges fall between strobes.
+A dump spanning a symbol change would sum +A and -A and lose the signal
+(all of it for a change half way through). Because the received code
+period and the epoch differ a little, now and then an epoch has no
+period end, and its event reports the same period again, or has two, and
+its event reports the later one.
+
+A tracker's snapshots at event k (the measured code and carrier phase,
+``MEAS_*``) are taken from its NCOs like a modulator's.
 
 Loop processor
 ==============
@@ -527,7 +545,9 @@ registers first change at edge r + 2.
 (the active and pending sets to the shadows' reset values, which stop
 every unit), clears all flags, counters, ``SLOT_READY`` bits and the
 handshake's core side. Memory contents are kept, but ``FILL`` = 0 makes
-the history unused until it is refilled. The core then runs its reset
+the history unused until it is refilled. A memory write in flight when
+``core_rst_n`` falls may or may not take place at its own address, and
+no other entry changes. The core then runs its reset
 defaults until the next apply. The bus domain sees the core reset
 through a synchronizer (``CORE_IN_RESET`` in ``BUS_STATUS``). Shadow
 registers keep their values and their accesses keep working. An access
@@ -540,9 +560,20 @@ completes with ERROR.
 their reset values and drops the bus side of the handshake. It does not
 create a request or an acknowledge in the core, whose active and pending
 sets, counters and units keep running. A core access or an apply in
-flight when ``hresetn`` falls may or may not have taken effect in the
-core. A master may start a transfer in the first ``hclk`` cycle after
-``hresetn`` rises, and it is served normally.
+flight when ``hresetn`` falls may or may not take effect in the core,
+but it takes effect whole or not at all: an apply leaves either the sets
+it found or a copy of the shadows as they stood before ``hresetn`` fell,
+and a write either happens with its own address and data or not at all.
+The core therefore uses what it takes from the bus only after it has
+seen ``hresetn`` high for 3 more ``core_clk`` edges, which adds 3
+cycles to every core access and apply.
+
+A master may start a transfer in the first ``hclk`` cycle after
+``hresetn`` rises. A core access or an apply started then waits, with
+``hreadyout`` low, until the core has finished whatever it was serving
+from before the reset and has seen the request low. It is then served
+normally, or gets ERROR if the core enters reset while it waits. A
+shadow or bus-domain register access is served at once.
 
 Register map
 ============

@@ -7,7 +7,7 @@ station and closes the loop around the geostationary relay. Two
 modulators send one 12-bit complex sample per cycle to the transmit DAC
 on the east edge. Two trackers take the 8-bit complex downlink samples
 that come back through the relay on the west edge and correlate them
-over each 1 ms epoch. At every epoch a loop processor turns the
+over each 1 ms code period of their own replica. At every epoch a loop processor turns the
 correlator dumps into tracking updates, compares each measured code and
 carrier phase with the command sent one round trip earlier, and writes
 the next commands to the modulators. An ionosphere estimator pre-steers
@@ -38,7 +38,8 @@ the only timing.
        rotation, 12-bit complex output
    * - ``downlink_tracker`` (``u_tracker_l1``, ``u_tracker_l5``)
      - carrier NCO and wipeoff, replica code, ``CORRELATORS`` complex
-       correlators dumped at each epoch
+       correlators dumped at each replica code period and reported at
+       each epoch
    * - ``loop_processor`` (``u_loop``)
      - discriminators, tracking loops, history comparison, uplink
        steering and command interpolation on one shared multiplier
@@ -60,8 +61,8 @@ the only timing.
        ``sram_512x32``, ``sram_1024x8``
 
 ``CORRELATORS`` (5 to 11) sets the size. Each correlator is two 28-bit
-accumulators, two dump registers and their adders, about 450 cells, so
-one step moves the block by about 900 cells. It is set from the first
+accumulators, two period registers, two dump registers and their adders,
+about 560 cells, so one step moves the block by about 1,100 cells. It is set from the first
 synthesis to come nearest 38,000 cells, and throughput does not depend on
 it. That synthesis gave 40,105 logic cells at 7 correlators and 38,274 at
 5 (runs 1 and 2 in ``runs/``), so ``CORRELATORS`` is 5.
@@ -93,14 +94,25 @@ more than 3% of its period.
 ``core_rst_n`` is released through a two-stage reset synchronizer, which
 test mode bypasses. ``hresetn`` is used directly because AHB-Lite
 releases it synchronously and a master may start in the first cycle
-after it. Registers that drive SRAM pins have no asynchronous reset and
-the chip selects are cleared synchronously, so a reset in mid-write
-can't latch a mixed address.
+after it. The address and data registers in front of each SRAM have no
+reset, but its chip select and write enable registers are set inactive
+asynchronously by the core reset. The logic in front of them is reset
+asynchronously, so an address latched in the cycle in which a reset
+asserts can be a mix of two accesses. With the chip select already
+inactive, the macro never samples it together with such an address.
 
 The two domains meet only in the domain bridge. Requests and
 acknowledges are levels of a four-phase handshake through two-flop
 synchronizers, and each reset clears only its own side, so no reset can
-create a request or an acknowledge. Configuration and access data cross
+create a request or an acknowledge. ``hresetn`` clears the shadows and
+the bus-side data at once, so the core may take them in the middle of
+that reset. The core therefore holds what it takes (a copied set in a
+staging register, an access in its request registers) until a
+synchronized copy of ``hresetn`` has stayed high for 3 more cycles, and
+drops it otherwise. After ``hresetn`` the bus side raises no request
+until the core shows, through another synchronizer, that it is idle and
+has seen the request low, so a short bus reset can't pair a new request
+with the acknowledge of an old one. Configuration and access data cross
 as quasi-static words qualified by the synchronized request or
 acknowledge. Each crossing is bounded by ``set_max_delay
 -ignore_clock_latency`` of at most 10 ns, with its hold check removed.
