@@ -24,12 +24,14 @@ flow_source $platform/setRC.tcl
 # barred cells
 # Scan flops are left to the scan swap after the floorplan, which needs a plain flop to start from.
 # Enable flops are barred too, since their scan twins (sedfxtp) cost about 0.4 ns at the slow corner.
+# and2_0 is barred as in the layout's list, for the kit's npc.2 rule.
 set_dont_use {
     sky130_fd_sc_hd__probe*
     sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__sdf*
     sky130_fd_sc_hd__sedf*
     sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__and2_0
 }
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 set_port_buffer sky130_fd_sc_hd__buf_4
