@@ -158,3 +158,10 @@ proc join_sram_output_cells {} {
     }
     return $joined
 }
+
+# Tie cells
+# A tie cell that abuts some cells breaks the kit's npc.2 rule, so it gets a site of room on each side.
+# Padding lives only in the session, so every stage that legalizes sets it again.
+proc pad_tie_cells {} {
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::tie_cell_padding -right $::tie_cell_padding
+}

@@ -45,7 +45,7 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers joined to fences: $joined"
 connect_supplies
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_cell_padding -right $tie_cell_padding
+pad_tie_cells
 detailed_placement
 
 # clock trees

@@ -101,8 +101,7 @@ foreach inst $macros {
 }
 puts "SRAM capture registers put beside their pins: [llength $captures]"
 
-# A tie cell that abuts some cells breaks the kit's npc.2 rule, so it gets a site of room on each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $tie_cell_padding -right $tie_cell_padding
+pad_tie_cells
 detailed_placement
 check_placement -verbose
 foreach capture $captures { $capture setPlacementStatus FIRM }

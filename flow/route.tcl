@@ -14,6 +14,7 @@ foreach lib $macro_libs {
 }
 read_def build/cts/$design_top.def
 file mkdir build/route
+pad_tie_cells
 
 # constraints on the built tree
 source $platform_dir/setRC.tcl

@@ -15,10 +15,13 @@ set macro_libs [list build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lib build/lib/s
 set site unithd
 set row_height 2.72
 set site_width 0.46
+# and2_0 is barred: placed right of an o21ai_0, buf_1 or clkbuf_1 it broke the kit's npc.2 rule 13 times
+# in run 13, and and2_1 has the same width.
 set dont_use_cells {
     sky130_fd_sc_hd__probe*
     sky130_fd_sc_hd__lpflow_*
     sky130_fd_sc_hd__sedf*
+    sky130_fd_sc_hd__and2_0
 }
 set thread_count 8
 
