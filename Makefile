@@ -193,6 +193,23 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	  || { tail -20 build/finish/merge_gds.log; rm -f $@; exit 1; }
 	@tail -3 build/finish/merge_gds.log
 
+# hand-off views
+# Each corner's timing view and extraction come from a session of their own. The SDC is the functional
+# mode's, written out flat with the clocks propagated.
+HANDOFF_CORNERS := slow typical fast
+
+.PHONY: handoff
+handoff: build/final/sbas_uplink.gds $(MACRO_LIBS) $(ANTENNA_LEFS)
+	@mkdir -p build/handoff
+	@for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner FLOW_SDC=constraints/func.sdc $(PNR_RUN) flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
+	    || { echo "hand-off views at $$corner: FAIL"; tail -5 build/handoff/$$corner.log; exit 1; }; \
+	  test -s build/handoff/sbas_uplink_$$corner.lib -a -s build/handoff/sbas_uplink_$$corner.spef || exit 1; \
+	done
+	cp build/final/sbas_uplink.gds build/final/sbas_uplink.v build/handoff/
+	@test -s build/handoff/sbas_uplink.lef -a -s build/handoff/sbas_uplink.sdc
+	@ls build/handoff
+
 # clock report
 CLOCK_REPORT_DEF ?= build/cts/sbas_uplink.def
 
