@@ -61,8 +61,12 @@ set free_area [expr {$cell_area / ($target_utilization - $tap_share)}]
 set core_height [expr {sqrt(($free_area + $macro_area) / $core_aspect)}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 set core_width [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
-puts [format "cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
+puts [format "cell area %.0f um2, macro area %.0f um2, core at the target utilization %.2f x %.2f um" \
     $cell_area $macro_area $core_width $core_height]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "frozen core %.2f x %.2f um, starting utilization %.2f%%" $core_width $core_height \
+    [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area) + 100.0 * $tap_share}]]
 
 # The margin is rounded up to whole sites and rows, so that the core keeps its size.
 set margin_x [expr {ceil($die_margin / $site_width - 1e-6) * $site_width}]

@@ -29,6 +29,10 @@ set thread_count 8
 set target_utilization 0.48
 set utilization_tolerance 0.01
 set core_aspect 1.3
+# The outline that 48% starting utilization gave at the RTL freeze. It is held since, so that a later RTL
+# change raises the utilization and not the die.
+set frozen_core_width 1838.62
+set frozen_core_height 1414.40
 set die_margin 10.0
 set history_master sky130_sram_2kbyte_1rw1r_32x512_8
 set message_master sky130_sram_1kbyte_1rw1r_8x1024_8

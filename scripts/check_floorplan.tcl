@@ -154,10 +154,14 @@ while {[gets $channel line] >= 0} {
 close $channel
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set utilization [expr {$start_area / $free_area}]
-result [expr {$start_cells > 0 && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "starting utilization %.2f%% (%d cells, %.0f um2 over %.0f um2; target %.0f%% +/- %.0f)" \
+# The outline was sized at the target when the RTL froze and is held since, so later changes may only
+# raise the utilization.
+result [expr {$start_cells > 0 && $utilization >= $target_utilization - $utilization_tolerance}] \
+    [format "starting utilization %.2f%% (%d cells, %.0f um2 over %.0f um2; at least %.0f%% - %.0f)" \
         [expr {100 * $utilization}] $start_cells $start_area $free_area [expr {100 * $target_utilization}] \
         [expr {100 * $utilization_tolerance}]]
+result [expr {abs($core_width - $frozen_core_width) < 0.005 && abs($core_height - $frozen_core_height) < 0.005}] \
+    [format "core %.2f x %.2f um (frozen %.2f x %.2f)" $core_width $core_height $frozen_core_width $frozen_core_height]
 
 # regions
 set centre_left [expr {$core_left + [um [[$db findMaster $history_master] getWidth]]}]

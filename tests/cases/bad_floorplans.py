@@ -30,19 +30,45 @@ def fill_channel(text):
     return result, count
 
 
-CASES = {"rotated_macro": rotate_macro, "moved_pin": move_pin, "filled_channel": fill_channel}
+def widen_rows(text):
+    # Give every row ten more sites, which widens the core by 4.6 um.
+    pattern = re.compile(r"^(ROW \S+ \S+ -?\d+ -?\d+ \w+ DO )(\d+)( BY 1 STEP)", re.M)
+    result, count = pattern.subn(lambda match: match.group(1) + str(int(match.group(2)) + 10) + match.group(3), text)
+    return result, min(count, 1)
+
+
+def thin_cells(text):
+    # Drop every second standard cell from the DEF that entered placement.
+    lines = text.split("\n")
+    kept = []
+    dropped = 0
+    cell = re.compile(r"^\s*- \S+ sky130_fd_sc_hd__\w+ ")
+    for line in lines:
+        if cell.match(line):
+            dropped += 1
+            if dropped % 2 == 0:
+                continue
+        kept.append(line)
+    count = 1 if dropped > 1000 else 0
+    return "\n".join(kept), count
+
+
+CASES = {"rotated_macro": rotate_macro, "moved_pin": move_pin, "filled_channel": fill_channel,
+         "wide_rows": widen_rows}
+START_CASES = {"thin_start": thin_cells}
 
 
 def main():
-    source, folder = Path(sys.argv[1]), Path(sys.argv[2])
+    source, folder, start = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
     folder.mkdir(parents=True, exist_ok=True)
-    text = source.read_text()
-    for name, fault in CASES.items():
-        result, count = fault(text)
-        if count != 1:
-            sys.exit(f"{name}: the fault found nothing to change in {source}")
-        (folder / f"{name}.def").write_text(result)
-        print(f"wrote {folder / name}.def")
+    for cases, path in ((CASES, source), (START_CASES, start)):
+        text = path.read_text()
+        for name, fault in cases.items():
+            result, count = fault(text)
+            if count != 1:
+                sys.exit(f"{name}: the fault found nothing to change in {path}")
+            (folder / f"{name}.def").write_text(result)
+            print(f"wrote {folder / name}.def")
 
 
 if __name__ == "__main__":
