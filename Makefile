@@ -111,7 +111,7 @@ ci:
 	echo "function checks: exit $$function_status, layout checks: exit $$layout_status"; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
-ci-function:
+ci-function: model-selftest
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
 
 ci-layout: place check-floorplan equivalence signoff-early power-sources-check
@@ -131,6 +131,18 @@ PICTURE_PNG ?= doc/images/placed.png
 
 picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
+
+# reference model self-test
+# Hand-worked cases for the bit-exact model that the testbench compares against, run in Verilator.
+.PHONY: model-selftest
+model-selftest:
+	@mkdir -p build/model_selftest
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir build/model_selftest/obj \
+	  --top-module model_selftest rtl/sbas_pkg.sv model/sbas_model_pkg.sv tb/model_selftest.sv \
+	  > build/model_selftest/build.log 2>&1 || { tail -20 build/model_selftest/build.log; exit 1; }
+	build/model_selftest/obj/Vmodel_selftest > build/model_selftest/run.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|model_selftest:)' build/model_selftest/run.log | tail -20; \
+	  test $$status -eq 0 && grep -qE '^model_selftest: [0-9]+ passed, 0 failed' build/model_selftest/run.log
 
 # testbench in the simulator
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
