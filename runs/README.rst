@@ -150,3 +150,12 @@ router's count, and area includes the clock and repair cells.
      - 15 markers in the kit's deck
      - 554,835
      - `006-first-signoff.rst <006-first-signoff.rst>`_
+   * - 14
+     - whole sign-off from a clean checkout
+     - +0.523 (sign-off +1.470)
+     - 0
+     - +0.142 (sign-off +0.128)
+     - 1,417
+     - 0
+     - 547,534
+     - `007-clean-signoff.rst <007-clean-signoff.rst>`_
