@@ -1,9 +1,11 @@
-// One complex correlator: two 28-bit accumulators and their dump registers
+// One complex correlator: two 28-bit accumulators, their period registers and dump registers
 
 module correlator (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        period_first,
+  input  logic        period_clear,
   input  logic        epoch_first,
   input  logic        replica,
   input  logic [10:0] wipe_i,
@@ -14,12 +16,15 @@ module correlator (
 
   logic [27:0] accumulator_i_q;
   logic [27:0] accumulator_q_q;
+  logic [27:0] period_i_q;
+  logic [27:0] period_q_q;
   logic [27:0] dump_i_q;
   logic [27:0] dump_q_q;
   logic [27:0] base_i;
   logic [27:0] base_q;
   logic [27:0] term_i;
   logic [27:0] term_q;
+  logic        period_clk;
   logic        dump_clk;
 
   // signed terms
@@ -28,8 +33,8 @@ module correlator (
   assign term_q = {{17{wipe_q[10]}}, wipe_q} ^ {28{replica}};
 
   // accumulate
-  assign base_i = epoch_first ? 28'd0 : accumulator_i_q;
-  assign base_q = epoch_first ? 28'd0 : accumulator_q_q;
+  assign base_i = period_first ? 28'd0 : accumulator_i_q;
+  assign base_q = period_first ? 28'd0 : accumulator_q_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -41,9 +46,30 @@ module correlator (
     end
   end
 
-  // dump
-  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // period sums
+  // The gates stay open during reset, so that the asynchronous reset reaches these registers in a
   // simulation whose reset never shows a falling edge.
+  clock_gate u_period_gate (
+    .clk         (clk),
+    .enable      (period_first || period_clear || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_i_q <= '0;
+      period_q_q <= '0;
+    end else if (period_clear) begin
+      period_i_q <= '0;
+      period_q_q <= '0;
+    end else begin
+      period_i_q <= accumulator_i_q;
+      period_q_q <= accumulator_q_q;
+    end
+  end
+
+  // dump
   clock_gate u_dump_gate (
     .clk         (clk),
     .enable      (epoch_first || !rst_n),
@@ -56,8 +82,8 @@ module correlator (
       dump_i_q <= '0;
       dump_q_q <= '0;
     end else begin
-      dump_i_q <= accumulator_i_q;
-      dump_q_q <= accumulator_q_q;
+      dump_i_q <= period_i_q;
+      dump_q_q <= period_q_q;
     end
   end
 

@@ -1,8 +1,9 @@
 // Downlink tracker: carrier wipeoff and CORRELATORS complex correlators for one frequency.
 // The NCOs run one cycle ahead of the tracker state, so they load at edge D - 1 and hold state D in
 // the cycle that ends with the event, where the snapshots are taken. Each sample meets the table value
-// and code bit of its own state and reaches the accumulators four edges after its pin edge, so the
-// dump of event k is in the dump registers from edge D + 4.
+// and code bit of its own state and reaches the accumulators four edges after its pin edge. The
+// accumulators integrate over the replica's code periods, and every event copies the last finished
+// period into the dump registers at edge D + 4.
 
 module downlink_tracker
   import sbas_pkg::band_config_t;
@@ -216,9 +217,16 @@ module downlink_tracker
     .wipe_q    (wipe_q)
   );
 
+  // period boundaries
+  // A period begins in the start state and in every state whose chip index came back to 0 on a carry.
+  // The flag of state t is formed from the NCO in the cycle before edge t, like event_now for state D.
+  logic period_begin;
+
+  assign period_begin = code_start || code_carry && chip_index == '0;
+
   // sample qualifiers
-  // Register k holds, at state t + k, whether state t runs, whether t is an event edge and the
-  // spacing of state t.
+  // Register k holds, at state t + k, whether state t runs and the spacing of state t. The event,
+  // start and period flags of state t are formed a cycle early, so register k holds them at t + k - 1.
   logic       valid_1_q;
   logic       valid_2_q;
   logic       first_1_q;
@@ -226,6 +234,10 @@ module downlink_tracker
   logic       first_3_q;
   logic       restart_1_q;
   logic       restart_2_q;
+  logic       period_1_q;
+  logic       period_2_q;
+  logic       period_3_q;
+  logic       clear_3_q;
   logic [2:0] spacing_1_q;
   logic [2:0] spacing_2_q;
 
@@ -238,6 +250,10 @@ module downlink_tracker
       first_3_q <= 1'b0;
       restart_1_q <= 1'b0;
       restart_2_q <= 1'b0;
+      period_1_q <= 1'b0;
+      period_2_q <= 1'b0;
+      period_3_q <= 1'b0;
+      clear_3_q <= 1'b0;
       spacing_1_q <= '0;
       spacing_2_q <= '0;
     end else begin
@@ -248,6 +264,10 @@ module downlink_tracker
       first_3_q <= first_2_q;
       restart_1_q <= code_start;
       restart_2_q <= restart_1_q;
+      period_1_q <= period_begin;
+      period_2_q <= period_1_q;
+      period_3_q <= period_2_q;
+      clear_3_q <= first_2_q && (restart_2_q || !running_q);
       spacing_1_q <= active_config.spacing;
       spacing_2_q <= spacing_1_q;
     end
@@ -269,9 +289,17 @@ module downlink_tracker
   end
 
   // correlator inputs near the array
+  // The flags mark sample t in state t + 3. A period that ends with state b - 1 is in the period
+  // registers from edge b + 4, and the dump registers take those at D + 4, so the dump holds the last
+  // period that ended with state D - 2 or earlier. A period ending with D - 1 loads at D + 4 beside
+  // the dump and goes out at the next event. A start or a stop at D clears the period registers at
+  // D + 4, after the dump has taken the old run's last period, so they hold 0 whenever the tracker
+  // does not run in D - 1 or no period of its run has ended.
   logic [GROUPS-1:0][10:0]     wipe_i_q;
   logic [GROUPS-1:0][10:0]     wipe_q_q;
   logic [GROUPS-1:0]           first_q;
+  logic [GROUPS-1:0]           period_first_q;
+  logic [GROUPS-1:0]           period_clear_q;
   logic [CORRELATORS-1:0]      replica_q;
   logic [CORRELATORS-1:0][7:0] taps;
 
@@ -280,11 +308,15 @@ module downlink_tracker
       wipe_i_q <= '0;
       wipe_q_q <= '0;
       first_q <= '0;
+      period_first_q <= '0;
+      period_clear_q <= '0;
     end else begin
       for (int group = 0; group < GROUPS; group++) begin
         wipe_i_q[group] <= valid_2_q ? wipe_i : 11'd0;
         wipe_q_q[group] <= valid_2_q ? wipe_q : 11'd0;
         first_q[group] <= first_3_q;
+        period_first_q[group] <= period_3_q;
+        period_clear_q[group] <= clear_3_q;
       end
     end
   end
@@ -310,15 +342,17 @@ module downlink_tracker
   // correlators
   for (genvar j = 0; j < CORRELATORS; j++) begin : g_correlator
     correlator u_correlator (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .epoch_first (first_q[j / GROUP_SIZE]),
-      .replica     (replica_q[j]),
-      .wipe_i      (wipe_i_q[j / GROUP_SIZE]),
-      .wipe_q      (wipe_q_q[j / GROUP_SIZE]),
-      .dump_i      (dump_i[j]),
-      .dump_q      (dump_q[j])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .period_first (period_first_q[j / GROUP_SIZE]),
+      .period_clear (period_clear_q[j / GROUP_SIZE]),
+      .epoch_first  (first_q[j / GROUP_SIZE]),
+      .replica      (replica_q[j]),
+      .wipe_i       (wipe_i_q[j / GROUP_SIZE]),
+      .wipe_q       (wipe_q_q[j / GROUP_SIZE]),
+      .dump_i       (dump_i[j]),
+      .dump_q       (dump_q[j])
     );
   end
 
@@ -333,6 +367,19 @@ module downlink_tracker
     end
     if (rst_n && event_now) begin
       assert (run_ahead_q == enable_next);
+    end
+  end
+
+  // period checks
+  // The NCO shows the chip index of state t one cycle early, so the two past values belong to states
+  // t and t - 1 when period_1_q flags state t.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (period_1_q == (restart_1_q
+                             || running_q && $past(chip_index) == '0 && $past(chip_index, 2) != '0));
+    end
+    if (rst_n && period_clear_q[0]) begin
+      assert (first_q[0]);
     end
   end
 
