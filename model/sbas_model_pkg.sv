@@ -163,6 +163,8 @@ package sbas_model_pkg;
     logic [REPLICA_DEPTH-1:0] replica[2];
     longint      accumulator_i[2][CORRELATORS];
     longint      accumulator_q[2][CORRELATORS];
+    longint      period_i[2][CORRELATORS];
+    longint      period_q[2][CORRELATORS];
     longint      dump_i[2][CORRELATORS];
     longint      dump_q[2][CORRELATORS];
 
@@ -406,6 +408,7 @@ package sbas_model_pkg;
                                       active.band[band].trk_carrier_rate);
       integrator[band] = 0;
       replica[band] = '0;
+      clear_correlators(band);
     endfunction
 
     function void stop_modulator(int band);
@@ -419,10 +422,7 @@ package sbas_model_pkg;
     function void stop_tracker(int band);
       tracker[band] = '0;
       replica[band] = '0;
-      for (int j = 0; j < CORRELATORS; j++) begin
-        accumulator_i[band][j] = 0;
-        accumulator_q[band][j] = 0;
-      end
+      clear_correlators(band);
     endfunction
 
     // ------------------------------------------------------------------
@@ -475,6 +475,7 @@ package sbas_model_pkg;
     function void advance_tracker(int band);
       bit period_end;
       tracker[band] = advance_generator(tracker[band], int'(active.band[band].code_length), period_end);
+      if (period_end) end_tracker_period(band);
     endfunction
 
     // ------------------------------------------------------------------
@@ -719,13 +720,32 @@ package sbas_model_pkg;
       correlate(band, w_i, w_q);
     endfunction
 
-    // The dump of a stop event still holds the epoch's sums
-    function void dump_correlators(int band);
+    // A start or a stop drops the period in progress and the last finished one
+    function void clear_correlators(int band);
       for (int j = 0; j < CORRELATORS; j++) begin
-        dump_i[band][j] = accumulator_i[band][j];
-        dump_q[band][j] = accumulator_q[band][j];
         accumulator_i[band][j] = 0;
         accumulator_q[band][j] = 0;
+        period_i[band][j] = 0;
+        period_q[band][j] = 0;
+      end
+    endfunction
+
+    // Called as the chip index returns to 0, before the state's own sample is added
+    function void end_tracker_period(int band);
+      for (int j = 0; j < CORRELATORS; j++) begin
+        period_i[band][j] = accumulator_i[band][j];
+        period_q[band][j] = accumulator_q[band][j];
+        accumulator_i[band][j] = 0;
+        accumulator_q[band][j] = 0;
+      end
+    endfunction
+
+    // Called before the event's own state is taken, so the period sums hold the last period that
+    // ended at D - 2 or earlier. A period that ends at D - 1 reaches them only at the event's state.
+    function void dump_correlators(int band);
+      for (int j = 0; j < CORRELATORS; j++) begin
+        dump_i[band][j] = period_i[band][j];
+        dump_q[band][j] = period_q[band][j];
       end
     endfunction
 

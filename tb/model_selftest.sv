@@ -687,7 +687,7 @@ module model_selftest;
     bit ok;
     logic [31:0] value;
 
-    // Code rate 0 holds chip 0, whose bit is 0, so every correlator sees +1
+    // Code rate 0 holds chip 0, so the chip index never returns to 0 and no period ends
     start_model();
     default_shadows();
     shadow['h008 / 4] = 32'h0;
@@ -703,11 +703,11 @@ module model_selftest;
     edge_with(0, 0, 8'd100, 8'd0);
     check("event 2", model.event_count, 2);
     for (int j = 0; j < CORRELATORS; j++) begin
-      check($sformatf("DUMP_I %0d over 5,000 samples", j), read('h300 + 8 * j), 399 * 5000);
-      check($sformatf("DUMP_Q %0d over 5,000 samples", j), read('h304 + 8 * j), -2 * 5000);
+      check($sformatf("DUMP_I %0d with no period end", j), read('h300 + 8 * j), 0);
+      check($sformatf("DUMP_Q %0d with no period end", j), read('h304 + 8 * j), 0);
     end
-    check("D_CODE balanced", read('h258), 0);
-    check("D_CARRIER from saturated prompt", read('h25C), -2500);
+    check("D_CODE with no period end", read('h258), 0);
+    check("D_CARRIER with no period end", read('h25C), 0);
     value = model.core_register('h300 + 8 * CORRELATORS, ok);
     check("dump past CORRELATORS is ERROR", ok, 0);
 
