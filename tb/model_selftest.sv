@@ -725,6 +725,111 @@ module model_selftest;
   endtask
 
   // ------------------------------------------------------------------
+  // Period dumps
+  // ------------------------------------------------------------------
+
+  int unsigned period_events[$];
+
+  // Runs to an edge with one level on dl_l5_i, raising the strobe pin 4 edges before each listed event
+  function automatic void l5_level_to(int unsigned edge_number, int level);
+    bit strobe;
+    while (model.edge_count < edge_number) begin
+      strobe = 0;
+      foreach (period_events[index])
+        if (model.edge_count + 1 + 4 == period_events[index]) strobe = 1;
+      model.core_edge(strobe, 0, 8'h00, 8'h00, 8'(level), 8'h00);
+    end
+  endfunction
+
+  function automatic void check_l5_dumps(string name, longint sum_i, longint sum_q);
+    for (int j = 0; j < CORRELATORS; j++) begin
+      check($sformatf("%s DUMP_I %0d", name, j), read('h380 + 8 * j), sum_i);
+      check($sformatf("%s DUMP_Q %0d", name, j), read('h384 + 8 * j), sum_q);
+    end
+  endfunction
+
+  // The L5 tracker from all-ones states, 16 chips of 512 states, so a period is 8,192 states and
+  // chip 14 is its only chip bit 1. Every correlator then sums the period's level times
+  // 8,192 - 2 * 512 = 7,168, because the level changes only where the chip index returns to 0.
+  // Levels 100, -100, 50, -50 and 25 wipe off to (399, -2), (-399, 2), (200, -1), (-200, 1) and
+  // (100, 0). Period p of a run from state s ends at s + 8,192 p - 1.
+  task automatic test_period_dumps();
+    int unsigned s;
+
+    start_model();
+    default_shadows();
+    shadow['h088 / 4] = 32'h0080_0000;
+    shadow['h090 / 4] = (32'd2 << 16) | 32'd16;
+    shadow['h100 / 4] = 32'h0000_0008;
+    model.apply(shadow);
+    s = 14;
+    period_events = '{s, s + 8192, s + 13192, s + 18192, s + 24577, s + 29577, s + 41000, s + 49153,
+                      s + 54153, s + 60000, s + 68193, s + 75193, s + 80193, s + 85193};
+
+    // Start, then period 1 ending at D - 1 waits for the next event
+    l5_level_to(s, 100);
+    check("period start event", model.event_count, 1);
+    check_l5_dumps("start", 0, 0);
+    l5_level_to(s + 8191, 100);
+    l5_level_to(s + 8192, -100);
+    check_l5_dumps("period 1 ending at D - 1", 0, 0);
+    l5_level_to(s + 13192, -100);
+    check_l5_dumps("period 1 at the next event", 2860032, -14336);
+    check("MEAS_CODE 5,000 states into period 2", read('h2B8), 2560000);
+    check("D_CARRIER from the saturated prompt", read('h29C), -3584);
+    l5_level_to(s + 16383, -100);
+    l5_level_to(s + 18192, 50);
+    check_l5_dumps("period 2", -2860032, 14336);
+
+    // Period 3 ends at D - 2 and is reported, then an epoch with no period end
+    l5_level_to(s + 24575, 50);
+    l5_level_to(s + 24577, -50);
+    check_l5_dumps("period 3 ending at D - 2", 1433600, -7168);
+    l5_level_to(s + 29577, -50);
+    check_l5_dumps("epoch with no period end", 1433600, -7168);
+
+    // Periods 4 and 5 end in one epoch, and the later one is reported
+    l5_level_to(s + 32767, -50);
+    l5_level_to(s + 40959, 25);
+    l5_level_to(s + 41000, -100);
+    check_l5_dumps("epoch with two period ends", 716800, 0);
+
+    // Stop: its event reports period 6, which ends at D - 2, and the next event 0
+    shadow['h100 / 4] = 32'h0;
+    model.apply(shadow);
+    l5_level_to(s + 49151, -100);
+    l5_level_to(s + 49153, 50);
+    check("tracker stopped", status_bit(10), 0);
+    check_l5_dumps("stop event", -2860032, 14336);
+    l5_level_to(s + 54153, 50);
+    check_l5_dumps("event after the stop", 0, 0);
+
+    // A second run from s + 60,000, its period 1 ending at D - 2
+    shadow['h100 / 4] = 32'h8;
+    model.apply(shadow);
+    l5_level_to(s + 59999, 50);
+    l5_level_to(s + 60000, -50);
+    check("tracker started again", status_bit(10), 1);
+    check_l5_dumps("start after a stop", 0, 0);
+    l5_level_to(s + 68191, -50);
+    l5_level_to(s + 68193, 100);
+    check_l5_dumps("second run period 1", -1433600, 7168);
+
+    // Restart: its event still reports the second run, whose cut period 2 never ends
+    shadow['h100 / 4] = 32'h108;
+    model.apply(shadow);
+    l5_level_to(s + 75192, 100);
+    l5_level_to(s + 75193, 50);
+    check_l5_dumps("restart event", -1433600, 7168);
+    l5_level_to(s + 80193, 50);
+    check_l5_dumps("cut period never ends", 0, 0);
+    l5_level_to(s + 83384, 50);
+    l5_level_to(s + 85193, -100);
+    check_l5_dumps("third run period 1", 1433600, -7168);
+    check("period events", model.event_count, 14);
+  endtask
+
+  // ------------------------------------------------------------------
   // Register map
   // ------------------------------------------------------------------
 
@@ -775,6 +880,7 @@ module model_selftest;
     test_epochs();
     test_history_and_valid();
     test_tracker();
+    test_period_dumps();
     test_register_map();
 
     $display("model_selftest: %0d passed, %0d failed", passed, failed);
