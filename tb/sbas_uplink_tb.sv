@@ -1064,6 +1064,7 @@ module sbas_uplink_tb;
     case (test_name)
       "round_trip": limit = 3_000_000;
       "epoch_limits": limit = 600_000;
+      "symbol_edges": limit = 400_000;
       default: limit = 250_000;
     endcase
     void'($value$plusargs("watchdog_cycles=%d", limit));
@@ -2044,6 +2045,122 @@ module sbas_uplink_tb;
       fail($sformatf("IONO_SMOOTHED 0x%08h after a restart", iono_smoothed));
   endtask
 
+  // Symbol edges between strobes. The code period and the symbol equal the epoch, and each relay
+  // delay is one epoch plus a fraction, so the received symbols change that far after every strobe.
+  localparam int EDGE_EPOCH = 8192;
+  localparam int EDGE_SETTLE = 4;
+  localparam int EDGE_CHECKS = 6;
+  localparam logic [31:0] EDGE_RATE = 32'h4000_0000;
+
+  // Full-symbol prompt power. The uplink amplitude is 255 (c0 = 511 at a cosine of 511/1024), the
+  // relay divides it by 4 and the wipe-off multiplies by 511/128, so A = 254.5 and a period of
+  // 8,192 samples gives (254.5 * 8,192)^2. Rounding in that chain moves the amplitude by under 2%,
+  // and the PS samples that each period takes from the symbol before it by under 0.1%, so the power
+  // must stay within 5%. A dump across a symbol change at f of the way through keeps |1 - 2f| of
+  // the amplitude and breaks the bound for f from 0.013 to 0.987.
+  localparam real EDGE_AMPLITUDE = 255.0 / 4.0 * 511.0 / 128.0;
+  localparam real EDGE_POWER_MARGIN = 0.05;
+
+  task automatic run_symbol_edges();
+    int unsigned offsets[3][2];
+    int unsigned start;
+    int unsigned next;
+    int unsigned changes[2];
+    longint prompt_i;
+    longint prompt_q;
+    longint previous_i[2];
+    real expected;
+    real ratio;
+    real lowest[2];
+    real highest[2];
+
+    offsets = '{'{4096, 2458}, '{8191, 1}, '{246, 7946}};
+    expected = (EDGE_AMPLITUDE * EDGE_EPOCH) ** 2;
+
+    power_up();
+    for (int band = 0; band < 2; band++)
+      write_slots(band, 0, 1, 21);
+
+    // 1/4 chip per cycle over 2,048 chips, one symbol per period, one shaper tap, no carrier
+    for (int band = 0; band < 2; band++) begin
+      write_band(band, MOD_CODE_RATE, EDGE_RATE);
+      write_band(band, CODE_CONFIG, {8'h0, 8'd1, 2'b0, 14'd2048});
+      write_band(band, SHAPER_01, 32'd511);
+      write_band(band, TRACK_CONFIG, 32'h005);
+    end
+    write_band(0, MOD_CODE_INIT, 32'h2C5);
+    write_band(0, TRK_CODE_INIT, 32'h2C5);
+    write_band(1, MOD_CODE_INIT, 32'h15C4_0A3B);
+    write_band(1, TRK_CODE_INIT, 32'h0A3B);
+    start_strobes(300, EDGE_EPOCH);
+
+    for (int segment = 0; segment < 3; segment++) begin
+      // Modulator and tracker start together. The tracker runs 2^16 * offset below the rate for two
+      // epochs of 2^13 cycles, which leaves it offset samples behind, where its prompt replica
+      // follows the received code. The uplink pipeline adds 12 cycles and the prompt lags the
+      // tracker's own chip index by PROMPT samples (S = 1).
+      bus_write(SLOT_READY_L1, 32'h1);
+      bus_write(SLOT_READY_L5, 32'h1);
+      for (int band = 0; band < 2; band++)
+        write_band(band, TRK_CODE_RATE, EDGE_RATE - (offsets[segment][band] << 16));
+      write_shadow(CONTROL, ALL_UNITS | (segment == 0 ? 32'h0 : RESTART));
+      apply_at_next(start);
+      for (int band = 0; band < 2; band++) begin
+        relay.delay[band] = EDGE_EPOCH + offsets[segment][band] + PROMPT - 12;
+        relay.phase[band] = 0;
+        relay.doppler[band] = 0;
+        changes[band] = 0;
+        lowest[band] = 1.0e9;
+        highest[band] = 0.0;
+      end
+
+      for (int epoch = 0; epoch < EDGE_SETTLE + EDGE_CHECKS; epoch++) begin
+        wait_epoch(start + epoch);
+        if (epoch == 0) begin
+          for (int band = 0; band < 2; band++)
+            write_band(band, TRK_CODE_RATE, EDGE_RATE);
+          write_shadow(CONTROL, ALL_UNITS);
+          apply_at_next(next);
+          if (next != start + 1)
+            fail($sformatf("base rate set takes effect at event %0d, not %0d", next, start + 1));
+        end
+
+        // The first period wholly at the base rate is reported at the fourth event after the start
+        for (int band = 0; band < 2; band++) begin
+          read_dumps(band);
+          if (model.event_count != start + epoch)
+            fail($sformatf("dumps of event %0d read at event %0d", start + epoch, model.event_count));
+          prompt_i = longint'($signed(transfers[2 * PROMPT].rdata));
+          prompt_q = longint'($signed(transfers[2 * PROMPT + 1].rdata));
+          if (epoch < EDGE_SETTLE)
+            continue;
+          ratio = (real'(prompt_i) ** 2 + real'(prompt_q) ** 2) / expected;
+          if (ratio < lowest[band])
+            lowest[band] = ratio;
+          if (ratio > highest[band])
+            highest[band] = ratio;
+          if (ratio < 1.0 - EDGE_POWER_MARGIN || ratio > 1.0 + EDGE_POWER_MARGIN)
+            fail($sformatf("L%0d prompt power %0.3f of a full symbol's at event %0d, relay delay 1 + %0d/%0d epoch",
+                           band == 0 ? 1 : 5, ratio, start + epoch, offsets[segment][band], EDGE_EPOCH));
+          if (epoch > EDGE_SETTLE && (prompt_i < 0) != (previous_i[band] < 0))
+            changes[band]++;
+          previous_i[band] = prompt_i;
+        end
+        read_band_status(0);
+        read_band_status(1);
+      end
+
+      // Without a symbol change the offset was never tried
+      for (int band = 0; band < 2; band++) begin
+        $display("L%0d relay delay 1 + %0d/%0d epoch: prompt power %0.3f to %0.3f of a full symbol's, %0d symbol changes",
+                 band == 0 ? 1 : 5, offsets[segment][band], EDGE_EPOCH, lowest[band], highest[band], changes[band]);
+        if (changes[band] == 0)
+          fail($sformatf("L%0d saw no symbol change at relay delay 1 + %0d/%0d epoch", band == 0 ? 1 : 5,
+                         offsets[segment][band], EDGE_EPOCH));
+      end
+    end
+  endtask
+
   // Every array starts cleared, also where a simulator fills variables at random
   initial begin
     model = new();
@@ -2077,6 +2194,7 @@ module sbas_uplink_tb;
       "message_slots": run_message_slots();
       "bus_errors": run_bus_errors();
       "ionosphere": run_ionosphere();
+      "symbol_edges": run_symbol_edges();
       default: fail({"unknown run ", test_name});
     endcase
     core_cycles(20);
