@@ -989,7 +989,7 @@ module sbas_uplink_tb;
     bus_run(32);
   endtask
 
-  // Closed-loop settings: code periods of a quarter epoch, one symbol per epoch
+  // Closed-loop settings: code periods of a fifth of an epoch, one symbol per epoch
   int unsigned loop_epoch = 0;
   int unsigned loop_round_trip = 0;
 
