@@ -4,6 +4,10 @@
 // the next event starts, and serve register, message and history accesses. Each reset clears only its own
 // side, and each side answers only after it has seen the other side low, so no reset can create a request
 // or an acknowledge.
+//
+// hresetn clears the shadows and the bus-side access registers while the core may be taking them, so the
+// core holds what it takes (a set in staging_q, an access in request_*_q) until it has seen hresetn high
+// at 3 more edges, and drops it otherwise.
 
 module domain_bridge
   import sbas_pkg::config_t;
@@ -72,15 +76,24 @@ module domain_bridge
 
   localparam config_t RESET_CONFIG = config_reset();
 
+  typedef enum logic [1:0] {
+    APPLY_RELEASE,
+    APPLY_READY,
+    APPLY_HOLD,
+    APPLY_ACKNOWLEDGE
+  } apply_state_t;
+
   typedef enum logic [2:0] {
     RELEASE,
     READY,
+    HOLD,
     EXECUTE,
     MEMORY,
     ACKNOWLEDGE
   } access_state_t;
 
   // bus side
+  logic          bus_running_q;
   logic          apply_request_q;
   logic          apply_ack;
   logic          access_request_q;
@@ -90,12 +103,18 @@ module domain_bridge
 
   // core side
   logic          core_reset_q;
+  logic          bus_running;
   logic          apply_request;
-  logic          apply_armed_q;
+  apply_state_t  apply_state_q;
+  logic [1:0]    apply_hold_q;
   logic          apply_ack_q;
-  logic          copy;
+  logic          stage;
+  logic          confirmed;
+  logic          commit;
+  logic          staging_clk;
   logic          pending_clk;
   logic          active_clk;
+  config_t       staging_q;
   config_t       pending_q;
   config_t       active_q;
   logic          pending_valid_q;
@@ -109,6 +128,7 @@ module domain_bridge
   logic          invalidate_q;
   logic          access_request;
   access_state_t access_state_q;
+  logic [1:0]    access_hold_q;
   logic          access_ack_q;
   logic [15:2]   request_address_q;
   logic          request_write_q;
@@ -135,6 +155,24 @@ module domain_bridge
     .rst_n    (hresetn),
     .data_in  (core_reset_q),
     .data_out (core_in_reset)
+  );
+
+  // bus reset seen by the core
+  // We pass a register and not the port, so that the crossing is bounded like the other bus registers.
+  // It clears at once with hresetn and stays low for at least one hclk cycle.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_running_q <= 1'b0;
+    end else begin
+      bus_running_q <= 1'b1;
+    end
+  end
+
+  synchronizer u_sync_bus_reset (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (bus_running_q),
+    .data_out (bus_running)
   );
 
   // apply, bus side
@@ -195,7 +233,9 @@ module domain_bridge
 
   // apply, core side
   // The request synchronizers reset high, so after a core reset a request is taken only once its level
-  // has been seen low. We hold the copy off from event_soon to event_now to keep next_config still.
+  // has been seen low. A staged set is confirmed by bus_running at the 3 edges after the copy. Once
+  // confirmed it is a whole copy and may still commit after a later bus reset. We hold the commit off from
+  // event_soon to event_now to keep next_config still.
   synchronizer #(.RESET_VALUE(1'b1)) u_sync_apply_request (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -203,30 +243,71 @@ module domain_bridge
     .data_out (apply_request)
   );
 
-  assign copy = apply_armed_q && apply_request && !apply_ack_q && !event_soon && !window_q;
+  assign stage = apply_state_q == APPLY_READY && apply_request;
+  assign confirmed = apply_hold_q == 2'd3 || (apply_hold_q == 2'd2 && bus_running);
+  assign commit = apply_state_q == APPLY_HOLD && confirmed && !event_soon && !window_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apply_armed_q <= 1'b0;
+      apply_state_q <= APPLY_RELEASE;
+      apply_hold_q <= 2'd0;
       apply_ack_q <= 1'b0;
     end else begin
-      if (!apply_request) begin
-        apply_armed_q <= 1'b1;
-      end
-      if (copy) begin
-        apply_ack_q <= 1'b1;
-      end else if (!apply_request) begin
-        apply_ack_q <= 1'b0;
-      end
+      case (apply_state_q)
+        APPLY_RELEASE: begin
+          if (!apply_request) begin
+            apply_state_q <= APPLY_READY;
+          end
+        end
+        APPLY_READY: begin
+          if (apply_request) begin
+            apply_hold_q <= 2'd0;
+            apply_state_q <= APPLY_HOLD;
+          end
+        end
+        APPLY_HOLD: begin
+          if (commit) begin
+            apply_ack_q <= 1'b1;
+            apply_state_q <= APPLY_ACKNOWLEDGE;
+          end else if (confirmed) begin
+            apply_hold_q <= 2'd3;
+          end else if (bus_running) begin
+            apply_hold_q <= apply_hold_q + 2'd1;
+          end else begin
+            apply_state_q <= APPLY_RELEASE;
+          end
+        end
+        APPLY_ACKNOWLEDGE: begin
+          if (!apply_request) begin
+            apply_ack_q <= 1'b0;
+            apply_state_q <= APPLY_READY;
+          end
+        end
+      endcase
     end
   end
 
-  // pending set
-  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // staged and pending sets
+  // The gates stay open during reset, so that the asynchronous reset reaches these registers in a
   // simulation whose reset never shows a falling edge.
+  clock_gate u_gate_staging (
+    .clk         (clk),
+    .enable      (stage || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging_q <= RESET_CONFIG;
+    end else begin
+      staging_q <= shadow;
+    end
+  end
+
   clock_gate u_gate_pending (
     .clk         (clk),
-    .enable      (copy || !rst_n),
+    .enable      (commit || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -235,7 +316,7 @@ module domain_bridge
     if (!rst_n) begin
       pending_q <= RESET_CONFIG;
     end else begin
-      pending_q <= shadow;
+      pending_q <= staging_q;
     end
   end
 
@@ -256,7 +337,7 @@ module domain_bridge
       start_trk_q <= '0;
       invalidate_q <= 1'b0;
     end else begin
-      if (copy) begin
+      if (commit) begin
         pending_valid_q <= 1'b1;
       end else if (event_soon) begin
         pending_valid_q <= 1'b0;
@@ -305,6 +386,30 @@ module domain_bridge
     end
   end
 
+  // handshake checks, core side
+  // A set commits no sooner than 3 edges after its copy and only with bus_running seen at each of them,
+  // and pending_q stays still at the edges from event_soon to event_now. An access executes only after
+  // its own 3 edges with bus_running.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (apply_ack_q == (apply_state_q == APPLY_ACKNOWLEDGE));
+      assert (access_ack_q == (access_state_q == ACKNOWLEDGE));
+      assert (access_state_q != HOLD || access_hold_q != 2'd3);
+    end
+    if (rst_n && commit) begin
+      assert ($past(apply_state_q, 1) == APPLY_HOLD && $past(apply_state_q, 2) == APPLY_HOLD);
+      assert (apply_hold_q == 2'd3 || ($past(bus_running, 1) && $past(bus_running, 2)));
+    end
+    if (rst_n && $past(rst_n) && ($past(event_soon) || $past(window_q))) begin
+      assert (pending_q == $past(pending_q));
+    end
+    if (rst_n && access_state_q == EXECUTE) begin
+      assert ($past(access_state_q, 1) == HOLD && $past(access_state_q, 3) == HOLD);
+      assert ($past(access_state_q, 4) == READY);
+      assert ($past(bus_running, 1) && $past(bus_running, 2) && $past(bus_running, 3));
+    end
+  end
+
   // access, core side
   synchronizer #(.RESET_VALUE(1'b1)) u_sync_access_request (
     .clk      (clk),
@@ -320,6 +425,7 @@ module domain_bridge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state_q <= RELEASE;
+      access_hold_q <= 2'd0;
       access_ack_q <= 1'b0;
       request_address_q <= '0;
       request_write_q <= 1'b0;
@@ -341,7 +447,17 @@ module domain_bridge
             request_address_q <= access_address;
             request_write_q <= access_write;
             request_data_q <= access_write_data_q;
+            access_hold_q <= 2'd0;
+            access_state_q <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (!bus_running) begin
+            access_state_q <= RELEASE;
+          end else if (access_hold_q == 2'd2) begin
             access_state_q <= EXECUTE;
+          end else begin
+            access_hold_q <= access_hold_q + 2'd1;
           end
         end
         EXECUTE: begin

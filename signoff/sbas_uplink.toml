@@ -47,13 +47,13 @@ reason = "htrans[0] tells SEQ from NONSEQ, which a slave that serves every trans
 scheme = "synchroniser"
 from = ["*"]
 to = ["*u_sync_*.stage1_q*"]
-reason = "apply and access requests and acknowledges are four-phase levels, and the core reset is seen by the bus, each through a two-flop synchronizer"
+reason = "apply and access requests and acknowledges are four-phase levels, the core reset is seen by the bus and the bus reset by the core, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.*.value_q"]
-to = ["u_bridge.pending_q"]
-reason = "the shadow registers stay still while an apply request is up, and the core loads the pending set only after its synchronized apply request"
+to = ["u_bridge.staging_q"]
+reason = "the shadow registers stay still while an apply request is up, and the core loads the staging set only after its synchronized apply request. hresetn may clear them under the copy, so the staged set moves on to the pending set only once the synchronized bus reset has stayed high for 3 more edges"
 
 [[crossing]]
 scheme = "qualified"
