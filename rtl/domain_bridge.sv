@@ -7,7 +7,8 @@
 //
 // hresetn clears the shadows and the bus-side access registers while the core may be taking them, so the
 // core holds what it takes (a set in staging_q, an access in request_*_q) until it has seen hresetn high
-// at 3 more edges, and drops it otherwise.
+// at 3 more edges, and drops it otherwise. The bus raises a request only when the core shows, through an
+// idle level, that it has finished what it was serving and has seen the request low.
 
 module domain_bridge
   import sbas_pkg::config_t;
@@ -96,8 +97,10 @@ module domain_bridge
   logic          bus_running_q;
   logic          apply_request_q;
   logic          apply_ack;
+  logic          apply_idle;
   logic          access_request_q;
   logic          access_ack;
+  logic          access_idle;
   logic [31:0]   access_write_data_q;
   logic [31:0]   access_read_data_q;
 
@@ -107,6 +110,7 @@ module domain_bridge
   logic          apply_request;
   apply_state_t  apply_state_q;
   logic [1:0]    apply_hold_q;
+  logic          apply_idle_q;
   logic          apply_ack_q;
   logic          stage;
   logic          confirmed;
@@ -129,6 +133,7 @@ module domain_bridge
   logic          access_request;
   access_state_t access_state_q;
   logic [1:0]    access_hold_q;
+  logic          access_idle_q;
   logic          access_ack_q;
   logic [15:2]   request_address_q;
   logic          request_write_q;
@@ -176,13 +181,20 @@ module domain_bridge
   );
 
   // apply, bus side
-  // The acknowledge synchronizers reset high, so after hresetn the bus waits for the core's real level
-  // before it raises a new request.
+  // The acknowledge synchronizers reset high and the idle synchronizers low, so after hresetn the bus
+  // waits for the core's real levels before it raises a new request.
   synchronizer #(.RESET_VALUE(1'b1)) u_sync_apply_ack (
     .clk      (hclk),
     .rst_n    (hresetn),
     .data_in  (apply_ack_q),
     .data_out (apply_ack)
+  );
+
+  synchronizer u_sync_apply_idle (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (apply_idle_q),
+    .data_out (apply_idle)
   );
 
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -192,7 +204,7 @@ module domain_bridge
       if (apply_ack || core_in_reset) begin
         apply_request_q <= 1'b0;
       end
-    end else if (apply_wanted && !apply_ack && !core_in_reset) begin
+    end else if (apply_wanted && apply_idle && !apply_ack && !core_in_reset) begin
       apply_request_q <= 1'b1;
     end
   end
@@ -208,6 +220,13 @@ module domain_bridge
     .data_out (access_ack)
   );
 
+  synchronizer u_sync_access_idle (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (access_idle_q),
+    .data_out (access_idle)
+  );
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       access_request_q <= 1'b0;
@@ -218,7 +237,7 @@ module domain_bridge
         if (access_ack || core_in_reset) begin
           access_request_q <= 1'b0;
         end
-      end else if (access_wanted && !access_ack && !core_in_reset) begin
+      end else if (access_wanted && access_idle && !access_ack && !core_in_reset) begin
         access_request_q <= 1'b1;
         access_write_data_q <= access_write_data;
       end
@@ -230,6 +249,18 @@ module domain_bridge
 
   assign access_done = access_request_q && access_ack;
   assign access_read_data = access_read_data_q;
+
+  // handshake checks, bus side
+  // The core leaves idle at least 3 edges before it acknowledges, so a request is never completed while
+  // its idle level is still seen high.
+  always @(posedge hclk) begin
+    if (apply_done) begin
+      assert (!apply_idle);
+    end
+    if (access_done) begin
+      assert (!access_idle);
+    end
+  end
 
   // apply, core side
   // The request synchronizers reset high, so after a core reset a request is taken only once its level
@@ -251,17 +282,20 @@ module domain_bridge
     if (!rst_n) begin
       apply_state_q <= APPLY_RELEASE;
       apply_hold_q <= 2'd0;
+      apply_idle_q <= 1'b0;
       apply_ack_q <= 1'b0;
     end else begin
       case (apply_state_q)
         APPLY_RELEASE: begin
           if (!apply_request) begin
+            apply_idle_q <= 1'b1;
             apply_state_q <= APPLY_READY;
           end
         end
         APPLY_READY: begin
           if (apply_request) begin
             apply_hold_q <= 2'd0;
+            apply_idle_q <= 1'b0;
             apply_state_q <= APPLY_HOLD;
           end
         end
@@ -280,6 +314,7 @@ module domain_bridge
         APPLY_ACKNOWLEDGE: begin
           if (!apply_request) begin
             apply_ack_q <= 1'b0;
+            apply_idle_q <= 1'b1;
             apply_state_q <= APPLY_READY;
           end
         end
@@ -392,7 +427,9 @@ module domain_bridge
   // its own 3 edges with bus_running.
   always @(posedge clk) begin
     if (rst_n) begin
+      assert (apply_idle_q == (apply_state_q == APPLY_READY));
       assert (apply_ack_q == (apply_state_q == APPLY_ACKNOWLEDGE));
+      assert (access_idle_q == (access_state_q == READY));
       assert (access_ack_q == (access_state_q == ACKNOWLEDGE));
       assert (access_state_q != HOLD || access_hold_q != 2'd3);
     end
@@ -426,6 +463,7 @@ module domain_bridge
     if (!rst_n) begin
       access_state_q <= RELEASE;
       access_hold_q <= 2'd0;
+      access_idle_q <= 1'b0;
       access_ack_q <= 1'b0;
       request_address_q <= '0;
       request_write_q <= 1'b0;
@@ -439,6 +477,7 @@ module domain_bridge
       case (access_state_q)
         RELEASE: begin
           if (!access_request) begin
+            access_idle_q <= 1'b1;
             access_state_q <= READY;
           end
         end
@@ -448,6 +487,7 @@ module domain_bridge
             request_write_q <= access_write;
             request_data_q <= access_write_data_q;
             access_hold_q <= 2'd0;
+            access_idle_q <= 1'b0;
             access_state_q <= HOLD;
           end
         end
@@ -481,6 +521,7 @@ module domain_bridge
         ACKNOWLEDGE: begin
           if (!access_request) begin
             access_ack_q <= 1'b0;
+            access_idle_q <= 1'b1;
             access_state_q <= READY;
           end
         end

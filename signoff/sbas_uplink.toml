@@ -47,7 +47,7 @@ reason = "htrans[0] tells SEQ from NONSEQ, which a slave that serves every trans
 scheme = "synchroniser"
 from = ["*"]
 to = ["*u_sync_*.stage1_q*"]
-reason = "apply and access requests and acknowledges are four-phase levels, the core reset is seen by the bus and the bus reset by the core, each through a two-flop synchronizer"
+reason = "apply and access requests and acknowledges are four-phase levels, the core shows its idle state as a level, and the core reset is seen by the bus and the bus reset by the core, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
