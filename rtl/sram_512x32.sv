@@ -22,23 +22,47 @@ module sram_512x32 (
   logic [31:0] macro_read_data;
 
   // pin registers
-  // These have no asynchronous reset and the chip select is cleared synchronously, so a core reset in the
-  // middle of an access still hands the macro a whole address and word.
-  always_ff @(posedge clk) begin
-    chip_select_n_q <= !(select && rst_n);
+  // The logic in front is reset asynchronously, so the address latched at the edge after a core reset
+  // asserts can mix two accesses. Chip select and write enable are therefore set inactive at once by the
+  // reset, and the macro never samples them active with such an address. Address and data have no reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_select_n_q <= 1'b1;
+    end else begin
+      chip_select_n_q <= !select;
+    end
   end
 
+  // The gate stays open during reset, so that the asynchronous reset reaches write_enable_n_q in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_gate_pins (
     .clk         (clk),
-    .enable      (select),
+    .enable      (select || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pin_clk)
   );
 
+  always_ff @(posedge pin_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_n_q <= 1'b1;
+    end else begin
+      write_enable_n_q <= !write;
+    end
+  end
+
   always_ff @(posedge pin_clk) begin
-    write_enable_n_q <= !write;
     address_q <= address;
     write_data_q <= write_data;
+  end
+
+  // reset check
+  // The macro must see its chip select inactive at the first edge of every core reset, and the reset
+  // holds it so from then on. Checking only first edges also leaves out a simulation that starts in reset
+  // with no falling edge, whose pin registers are set by their first edge.
+  always @(posedge clk) begin
+    if (!rst_n && $past(rst_n)) begin
+      assert (chip_select_n_q);
+    end
   end
 
   // macro
