@@ -424,14 +424,35 @@ module domain_bridge
   // handshake checks, core side
   // A set commits no sooner than 3 edges after its copy and only with bus_running seen at each of them,
   // and pending_q stays still at the edges from event_soon to event_now. An access executes only after
-  // its own 3 edges with bus_running.
+  // its own 3 edges with bus_running. Each idle and acknowledge check is guarded by the term it starts
+  // from, so that a four-state run whose core has not been reset yet skips it.
   always @(posedge clk) begin
-    if (rst_n) begin
-      assert (apply_idle_q == (apply_state_q == APPLY_READY));
-      assert (apply_ack_q == (apply_state_q == APPLY_ACKNOWLEDGE));
-      assert (access_idle_q == (access_state_q == READY));
-      assert (access_ack_q == (access_state_q == ACKNOWLEDGE));
-      assert (access_state_q != HOLD || access_hold_q != 2'd3);
+    if (rst_n && apply_idle_q) begin
+      assert (apply_state_q == APPLY_READY);
+    end
+    if (rst_n && apply_state_q == APPLY_READY) begin
+      assert (apply_idle_q);
+    end
+    if (rst_n && apply_ack_q) begin
+      assert (apply_state_q == APPLY_ACKNOWLEDGE);
+    end
+    if (rst_n && apply_state_q == APPLY_ACKNOWLEDGE) begin
+      assert (apply_ack_q);
+    end
+    if (rst_n && access_idle_q) begin
+      assert (access_state_q == READY);
+    end
+    if (rst_n && access_state_q == READY) begin
+      assert (access_idle_q);
+    end
+    if (rst_n && access_ack_q) begin
+      assert (access_state_q == ACKNOWLEDGE);
+    end
+    if (rst_n && access_state_q == ACKNOWLEDGE) begin
+      assert (access_ack_q);
+    end
+    if (rst_n && access_state_q == HOLD) begin
+      assert (access_hold_q != 2'd3);
     end
     if (rst_n && commit) begin
       assert ($past(apply_state_q, 1) == APPLY_HOLD && $past(apply_state_q, 2) == APPLY_HOLD);
