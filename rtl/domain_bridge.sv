@@ -322,24 +322,22 @@ module domain_bridge
     end
   end
 
-  // staged and pending sets
-  // The gates stay open during reset, so that the asynchronous reset reaches these registers in a
-  // simulation whose reset never shows a falling edge.
+  // staged set
+  // No reset, since a set is always copied in before it can commit.
   clock_gate u_gate_staging (
     .clk         (clk),
-    .enable      (stage || !rst_n),
+    .enable      (stage),
     .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
 
-  always_ff @(posedge staging_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      staging_q <= RESET_CONFIG;
-    end else begin
-      staging_q <= shadow;
-    end
+  always_ff @(posedge staging_clk) begin
+    staging_q <= shadow;
   end
 
+  // pending set
+  // The gate stays open during reset, so that the asynchronous reset reaches these registers in a
+  // simulation whose reset never shows a falling edge.
   clock_gate u_gate_pending (
     .clk         (clk),
     .enable      (commit || !rst_n),
