@@ -79,7 +79,8 @@
       "+test=epoch_limits",
       "+test=message_slots",
       "+test=bus_errors",
-      "+test=ionosphere"
+      "+test=ionosphere",
+      "+test=apply_reset"
     ]
   },
   "spec": "doc/interface.rst",

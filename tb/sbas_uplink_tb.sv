@@ -195,6 +195,14 @@ module sbas_uplink_tb;
 
   sbas_model model;
   sbas_relay relay;
+
+  // While the outcome of an apply cut by hresetn is open, the candidate is the core that took the new
+  // set and the model the core that did not.
+  sbas_model candidate;
+  bit outcome_open = 0;
+  bit outcome_old = 0;
+  bit outcome_new = 0;
+  bit outcome_completed = 0;
   string test_name;
   int errors = 0;
   bit bus_trace = 0;
@@ -250,12 +258,16 @@ module sbas_uplink_tb;
     end
     if (high_edges < 3) begin
       model.core_reset();
+      if (candidate != null)
+        candidate.core_reset();
     end else begin
       if (core_in_reset) begin
         core_in_reset = 1'b0;
         core_up_time = $realtime;
       end
       model.core_edge(epoch_strobe, pps_strobe, dl_l1_i, dl_l1_q, dl_l5_i, dl_l5_q);
+      if (candidate != null)
+        candidate.core_edge(epoch_strobe, pps_strobe, dl_l1_i, dl_l1_q, dl_l5_i, dl_l5_q);
     end
     if (model.event_count != previous_event_count) begin
       if (model.event_count != 0) begin
@@ -314,6 +326,12 @@ module sbas_uplink_tb;
     end
   endfunction
 
+  function automatic bit ports_match(input sbas_model reference);
+    return ul_l1_valid === reference.ul_l1_valid && ul_l1_i === reference.ul_l1_i && ul_l1_q === reference.ul_l1_q
+           && ul_l5_valid === reference.ul_l5_valid && ul_l5_i === reference.ul_l5_i
+           && ul_l5_q === reference.ul_l5_q;
+  endfunction
+
   // Strobe and relay drive
   int unsigned strobe_next = 0;
   int unsigned strobe_period = 0;
@@ -330,9 +348,17 @@ module sbas_uplink_tb;
     logic [7:0] next_i;
     logic [7:0] next_q;
 
-    if (core_started) begin
+    // Port checks. While an outcome is open they only rule candidates out.
+    if (core_started && outcome_open) begin
+      if (!ports_match(model))
+        outcome_old = 1'b0;
+      if (candidate == null || !ports_match(candidate))
+        outcome_new = 1'b0;
+    end else if (core_started) begin
       check_band(0, ul_l1_valid, ul_l1_i, ul_l1_q, model.ul_l1_valid, model.ul_l1_i, model.ul_l1_q);
       check_band(1, ul_l5_valid, ul_l5_i, ul_l5_q, model.ul_l5_valid, model.ul_l5_i, model.ul_l5_q);
+    end
+    if (core_started) begin
       if (measuring)
         measure_cycles++;
       if (scan_out !== 32'h0)
@@ -831,7 +857,9 @@ module sbas_uplink_tb;
       case (area)
         AREA_APPLY: begin
           // A set that the core reset already wiped never reaches the model
-          if (core_rst_n === 1'b1 && !core_in_reset) begin
+          if (outcome_open) begin
+            outcome_completed = 1'b1;
+          end else if (core_rst_n === 1'b1 && !core_in_reset) begin
             model.apply(shadow);
             active_set = shadow;
           end
@@ -1063,6 +1091,7 @@ module sbas_uplink_tb;
     int unsigned limit;
     case (test_name)
       "round_trip": limit = 3_000_000;
+      "apply_reset": limit = 400_000;
       "epoch_limits": limit = 600_000;
       default: limit = 250_000;
     endcase
@@ -2044,6 +2073,181 @@ module sbas_uplink_tb;
       fail($sformatf("IONO_SMOOTHED 0x%08h after a restart", iono_smoothed));
   endtask
 
+  // Three sets that differ in every sample, through their rates and shaping
+  localparam logic [31:0] SET_CODE_RATE[2][3] = '{'{32'h4000_0000, 32'h4C00_0123, 32'h3800_4567},
+                                                  '{32'h6000_0000, 32'h5400_0321, 32'h6C00_0765}};
+  localparam logic [31:0] SET_CARRIER_RATE[2][3] = '{'{32'h0400_0123, 32'h0620_0457, 32'hFB00_0789},
+                                                     '{32'h0300_0321, 32'hFD00_0654, 32'h0510_0987}};
+  localparam logic [31:0] SET_SHAPER[3][4] = '{'{32'h0080_0100, 32'h0040_0080, 32'h0000_0020, 32'h0010_0000},
+                                               '{32'h0100_00C0, 32'h03C0_0060, 32'h0020_0000, 32'h0000_03F0},
+                                               '{32'h03C0_0140, 32'h0090_0010, 32'h0000_0030, 32'h0008_0008}};
+
+  int active_index = 0;
+
+  // Writes every shadow that the set changes from its reset value
+  task automatic program_set(input int index, input bit restart);
+    int count;
+    count = 0;
+    for (int band = 0; band < 2; band++) begin
+      transfer_set(count, 1'b1, band * 'h80 + MOD_CODE_RATE, SET_CODE_RATE[band][index]);
+      transfer_set(count + 1, 1'b1, band * 'h80 + MOD_CARRIER_RATE, SET_CARRIER_RATE[band][index]);
+      transfer_set(count + 2, 1'b1, band * 'h80 + CODE_CONFIG, {8'h0, 8'd2, 2'b0, band == 0 ? 14'd50 : 14'd75});
+      transfer_set(count + 3, 1'b1, band * 'h80 + MOD_CODE_INIT, band == 0 ? 32'h2C5 : 32'h15C4_0A3B);
+      for (int pair = 0; pair < 4; pair++)
+        transfer_set(count + 4 + pair, 1'b1, band * 'h80 + SHAPER_01 + 4 * pair, SET_SHAPER[index][pair]);
+      count += 8;
+    end
+    transfer_set(count, 1'b1, CONTROL, MOD_L1_EN | MOD_L5_EN | (restart ? RESTART : 32'h0));
+    transfer_set(count + 1, 1'b1, ROUND_TRIP, 3 + index);
+    bus_run(count + 2);
+    for (int index = 0; index < count + 2; index++)
+      if (transfers[index].error || transfers[index].aborted)
+        fail($sformatf("shadow write to 0x%04h refused", transfers[index].address));
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    while (!core_in_reset)
+      @(negedge core_clk);
+    outcome_open = 1'b0;
+    candidate = null;
+    core_cycles(4);
+    core_reset_release();
+    while (core_in_reset)
+      @(negedge core_clk);
+    poll_core_up();
+  endtask
+
+  // APPLY write with hresetn asserted the given time after its address phase and released
+  // synchronously after the given number of bus cycles
+  task automatic cut_apply(input realtime offset, input int length);
+    candidate = new model;
+    candidate.apply(shadow);
+    outcome_old = 1'b1;
+    outcome_new = 1'b1;
+    outcome_completed = 1'b0;
+    outcome_open = 1'b1;
+    fork
+      bus_write(APPLY, 32'h0);
+      begin
+        wait (bus_busy);
+        repeat (2) @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+        shadow_reset();
+        repeat (length) @(posedge hclk);
+        #2;
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // PENDING and the running flags rule out a candidate before the event
+  task automatic outcome_status();
+    logic [31:0] mask;
+    bit ok;
+    mask = PENDING | RUNNING_MASK;
+    core_cycles(20);
+    transfer_set(0, 1'b0, CORE_STATUS, 32'h0);
+    transfers[0].check_data = 1'b0;
+    bus_run(1);
+    if (transfers[0].error || (transfers[0].rdata & mask) !== (model.core_register(CORE_STATUS, ok) & mask))
+      outcome_old = 1'b0;
+    if (transfers[0].error || (transfers[0].rdata & mask) !== (candidate.core_register(CORE_STATUS, ok) & mask))
+      outcome_new = 1'b0;
+  endtask
+
+  // After the event: the core must run exactly the set it had or exactly the new one
+  task automatic settle_outcome(input string name, input int old_index, input int new_index, output bit settled);
+    string result;
+    string response;
+    // A completed APPLY write was acknowledged by the core, so only the new set may follow it
+    response = "cut off";
+    if (outcome_completed) begin
+      outcome_old = 1'b0;
+      response = "completed";
+    end
+    settled = 1'b1;
+    if (outcome_old && outcome_new) begin
+      result = "sets not told apart";
+      fail($sformatf("%s: the bench could not tell set %0d from set %0d", name, old_index, new_index));
+    end else if (outcome_new) begin
+      model = candidate;
+      active_index = new_index;
+      result = $sformatf("new set %0d active", new_index);
+    end else if (outcome_old) begin
+      active_index = old_index;
+      result = $sformatf("set %0d found in the core active", old_index);
+    end else begin
+      settled = 1'b0;
+      transfer_set(0, 1'b0, CORE_STATUS, 32'h0);
+      transfers[0].check_data = 1'b0;
+      bus_run(1);
+      result = $sformatf("neither set active, CORE_STATUS 0x%08h", transfers[0].rdata);
+      fail($sformatf("%s: the core runs neither set %0d, found in it, nor the new set %0d (APPLY %s)", name,
+                     old_index, new_index, response));
+    end
+    candidate = null;
+    if (settled)
+      outcome_open = 1'b0;
+    $display("%s: APPLY %s, %s", name, response, result);
+  endtask
+
+  task automatic run_apply_reset();
+    realtime span;
+    realtime offset;
+    int trial;
+    int length;
+    bit settled;
+    string name;
+
+    power_up();
+    write_slot(0, 0, 13);
+    write_slot(1, 0, 13);
+
+    // An undisturbed APPLY sets the span of the sweep, which ends two bus cycles after its completion
+    program_set(0, 1'b0);
+    write_apply();
+    span = transfers[0].end_time - transfers[0].start_time - 20.0;
+    $display("APPLY write completes %0.1f ns after its address phase", span);
+    span += 40.0;
+
+    trial = 0;
+    for (offset = 1.5; offset < span; offset += 5.3) begin
+      // A pending set waits in a core fresh out of reset, whose first strobe is taken at once
+      core_reset_pulse();
+      program_set(trial % 3, 1'b0);
+      write_apply();
+      program_set((trial + 1) % 3, 1'b0);
+      length = 1 + trial % 2;
+      name = $sformatf("hresetn at %0.1f ns for %0d cycles, set %0d pending", offset, length, trial % 3);
+      cut_apply(offset, length);
+      outcome_status();
+      single_strobe(core_edges + 40);
+      core_cycles(60);
+      settle_outcome(name, trial % 3, (trial + 1) % 3, settled);
+
+      // The modulators run, nothing is pending, and the new set restarts them
+      if (settled) begin
+        program_set((trial + 2) % 3, 1'b1);
+        length = 3 - length;
+        name = $sformatf("hresetn at %0.1f ns for %0d cycles, set %0d active", offset, length, active_index);
+        cut_apply(offset, length);
+        outcome_status();
+        single_strobe(last_event_edge + MINIMUM_SPACING + 20);
+        core_cycles(60);
+        settle_outcome(name, active_index, (trial + 2) % 3, settled);
+      end
+      trial++;
+    end
+
+    if (!outcome_open) begin
+      read_common_status();
+      read_band_status(0);
+      read_band_status(1);
+    end
+  endtask
+
   // Every array starts cleared, also where a simulator fills variables at random
   initial begin
     model = new();
@@ -2077,6 +2281,7 @@ module sbas_uplink_tb;
       "message_slots": run_message_slots();
       "bus_errors": run_bus_errors();
       "ionosphere": run_ionosphere();
+      "apply_reset": run_apply_reset();
       default: fail({"unknown run ", test_name});
     endcase
     core_cycles(20);
