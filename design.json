@@ -80,7 +80,8 @@
       "+test=message_slots",
       "+test=bus_errors",
       "+test=ionosphere",
-      "+test=apply_reset"
+      "+test=apply_reset",
+      "+test=short_bus_reset"
     ]
   },
   "spec": "doc/interface.rst",

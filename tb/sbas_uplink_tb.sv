@@ -614,6 +614,7 @@ module sbas_uplink_tb;
   transfer_t transfers[MAX_TRANSFERS];
   bit bus_busy = 0;
   bit bus_release = 0;
+  bit bus_release_now = 0;
   int unsigned bus_idle_edges = 0;
 
   function automatic void transfer_set(input int index, input bit write, input int address, input logic [31:0] data);
@@ -687,16 +688,22 @@ module sbas_uplink_tb;
       transfers[index].error = 1'b0;
       transfers[index].rdata = '0;
     end
-    @(posedge hclk);
-    #1;
-    if (bus_release) begin
-      // Synchronous release, with the first address phase in the same cycle
+    if (bus_release_now) begin
+      // The caller stands 1 ns after an edge, which the reset was low at
       hresetn = 1'b1;
-      bus_release = 1'b0;
+      bus_release_now = 1'b0;
     end else begin
-      while (hresetn !== 1'b1) begin
-        @(posedge hclk);
-        #1;
+      @(posedge hclk);
+      #1;
+      if (bus_release) begin
+        // Synchronous release, with the first address phase in the same cycle
+        hresetn = 1'b1;
+        bus_release = 1'b0;
+      end else begin
+        while (hresetn !== 1'b1) begin
+          @(posedge hclk);
+          #1;
+        end
       end
     end
     present(0);
@@ -2248,6 +2255,100 @@ module sbas_uplink_tb;
     end
   endtask
 
+  // A read cut by hresetn, which only the next bus edge sees low. Returns 1 ns after that edge, where
+  // the release and the next address phase are due.
+  task automatic cut_read(input int address, input realtime offset);
+    transfer_set(0, 1'b0, address, 32'h0);
+    transfers[0].check_data = 1'b0;
+    fork
+      bus_run(1);
+      begin
+        wait (bus_busy);
+        repeat (2) @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+        shadow_reset();
+        @(posedge hclk);
+        #1;
+        wait (!bus_busy);
+      end
+    join
+  endtask
+
+  task automatic run_short_bus_reset();
+    localparam int CUT_BYTE = 32 * 7 + 3;
+    localparam int NEXT_BYTE = 32 * 7 + 17;
+    localparam logic [7:0] CUT_VALUE = 8'h3C;
+    localparam logic [7:0] NEXT_VALUE = 8'hC3;
+    localparam logic [31:0] READY_VALUE = 32'h8421_1248;
+    realtime span;
+    realtime offset;
+    int fresh;
+    int address;
+    logic [31:0] value;
+    string name;
+
+    power_up();
+    write_slot(0, 7, 17);
+    for (int slot = 0; slot < 3; slot++)
+      write_slot(1, slot, 17);
+    transfer_set(0, 1'b1, MESSAGE_L1 + 4 * CUT_BYTE, CUT_VALUE);
+    transfer_set(1, 1'b1, MESSAGE_L1 + 4 * NEXT_BYTE, NEXT_VALUE);
+    transfer_set(2, 1'b1, SLOT_READY_L1, READY_VALUE);
+    bus_run(3);
+
+    // An undisturbed read gives the time it is in flight
+    transfer_set(0, 1'b0, MESSAGE_L1 + 4 * CUT_BYTE, 32'h0);
+    bus_run(1);
+    span = transfers[0].end_time - transfers[0].start_time - 20.0;
+    $display("message read completes %0.1f ns after its address phase", span);
+
+    fresh = 0;
+    for (offset = 1.3; offset < span; offset += 3.1) begin
+      // Message read next
+      cut_read(MESSAGE_L1 + 4 * CUT_BYTE, offset);
+      transfer_set(0, 1'b0, MESSAGE_L1 + 4 * NEXT_BYTE, 32'h0);
+      transfers[0].check_data = 1'b0;
+      bus_release_now = 1'b1;
+      bus_run(1);
+      name = $sformatf("hresetn %0.1f ns into a read of 0x%04h", offset, MESSAGE_L1 + 4 * CUT_BYTE);
+      if (transfers[0].error || transfers[0].rdata !== {24'h0, NEXT_VALUE})
+        fail($sformatf("%s: read of 0x%04h in the first cycle after it returned 0x%08h with %s, expected 0x%08h",
+                       name, MESSAGE_L1 + 4 * NEXT_BYTE, transfers[0].rdata, transfers[0].error ? "ERROR" : "OKAY",
+                       {24'h0, NEXT_VALUE}));
+
+      // Message write next, then its read-back
+      address = MESSAGE_L5 + 4 * fresh;
+      value = {24'h0, ~message_value[1][fresh]};
+      cut_read(MESSAGE_L1 + 4 * CUT_BYTE, offset);
+      transfer_set(0, 1'b1, address, value);
+      transfer_set(1, 1'b0, address, 32'h0);
+      transfers[1].check_data = 1'b0;
+      bus_release_now = 1'b1;
+      bus_run(2);
+      if (transfers[0].error || transfers[1].error || transfers[1].rdata !== value)
+        fail($sformatf("%s: write of 0x%02h to 0x%04h in the first cycle after it, then %s, reads back 0x%08h",
+                       name, value[7:0], address, transfers[0].error ? "ERROR" : "OKAY", transfers[1].rdata));
+      fresh++;
+
+      // Core register read next
+      cut_read(MESSAGE_L1 + 4 * CUT_BYTE, offset);
+      transfer_set(0, 1'b0, SLOT_READY_L1, 32'h0);
+      transfers[0].check_data = 1'b0;
+      bus_release_now = 1'b1;
+      bus_run(1);
+      if (transfers[0].error || transfers[0].rdata !== READY_VALUE)
+        fail($sformatf("%s: read of SLOT_READY_L1 in the first cycle after it returned 0x%08h with %s, expected 0x%08h",
+                       name, transfers[0].rdata, transfers[0].error ? "ERROR" : "OKAY", READY_VALUE));
+    end
+
+    // Nothing else moved
+    compare_slot(0, 7, -1);
+    for (int slot = 0; slot < 3; slot++)
+      compare_slot(1, slot, -1);
+    bus_check(SLOT_READY_L1);
+  endtask
+
   // Every array starts cleared, also where a simulator fills variables at random
   initial begin
     model = new();
@@ -2282,6 +2383,7 @@ module sbas_uplink_tb;
       "bus_errors": run_bus_errors();
       "ionosphere": run_ionosphere();
       "apply_reset": run_apply_reset();
+      "short_bus_reset": run_short_bus_reset();
       default: fail({"unknown run ", test_name});
     endcase
     core_cycles(20);
