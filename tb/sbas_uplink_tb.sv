@@ -348,13 +348,14 @@ module sbas_uplink_tb;
     logic [7:0] next_i;
     logic [7:0] next_q;
 
-    // Port checks. While an outcome is open they only rule candidates out.
+    // Port checks. While an outcome is open they only rule candidates out. The ports clear as soon as
+    // core_rst_n falls, but the model resets at the next edge, so the half cycle between is skipped.
     if (core_started && outcome_open) begin
       if (!ports_match(model))
         outcome_old = 1'b0;
       if (candidate == null || !ports_match(candidate))
         outcome_new = 1'b0;
-    end else if (core_started) begin
+    end else if (core_started && (core_rst_n === 1'b1 || core_in_reset)) begin
       check_band(0, ul_l1_valid, ul_l1_i, ul_l1_q, model.ul_l1_valid, model.ul_l1_i, model.ul_l1_q);
       check_band(1, ul_l5_valid, ul_l5_i, ul_l5_q, model.ul_l5_valid, model.ul_l5_i, model.ul_l5_q);
     end
@@ -1347,11 +1348,38 @@ module sbas_uplink_tb;
       bus_run(count);
   endtask
 
+  // Apply the shadows and start the units with a strobe that the core takes as its first event
+  task automatic start_units();
+    write_apply();
+    single_strobe(core_edges + 30);
+    core_cycles(100);
+  endtask
+
+  // A message write, then reads of the history and of the slot being sent. A negative offset leaves
+  // the core alone; any other asserts core_rst_n that long after the write's address phase.
+  task automatic write_then_read(input int target, input logic [7:0] value, input realtime offset);
+    transfer_set(0, 1'b1, MESSAGE_L1 + 4 * target, {24'h0, value});
+    transfer_set(1, 1'b0, HISTORY + 4, 32'h0);
+    transfer_set(2, 1'b0, MESSAGE_L1 + 4 * (target % 32), 32'h0);
+    fork
+      bus_run(3);
+      if (offset >= 0.0) begin
+        wait (bus_busy);
+        repeat (2) @(posedge hclk);
+        #(offset);
+        core_rst_n = 1'b0;
+      end
+    join
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     int unsigned target;
     logic [7:0] old_value;
     logic [7:0] new_value;
+    realtime span;
+    realtime offset;
+    int trial;
 
     workload_common(3);
     write_slots(0, 5, 1, 7);
@@ -1408,33 +1436,47 @@ module sbas_uplink_tb;
     wait_events(1);
     check_core_registers();
 
-    // Core reset during message writes, at four offsets into the write
-    for (int offset = 0; offset < 4; offset++) begin
-      target = 32 * 5 + 12 + offset;
+    // Core reset swept in sub-cycle steps across a message write and a history read behind it, with
+    // the units and the loop processor running. Each trial starts the units from a single strobe, which
+    // the core takes at once as its first after the reset.
+    stop_strobes();
+    write_slots(0, 6, 1, 8);
+    core_reset_assert();
+    core_cycles(6);
+    core_reset_release();
+    check_release_time();
+    start_units();
+    write_then_read(32 * 6, 8'h00, -1.0);
+    span = transfers[1].end_time - transfers[0].start_time - 20.0;
+    $display("message write and history read complete %0.1f ns after the write's address phase", span);
+    trial = 0;
+    for (offset = 1.1; offset < span; offset += 3.7) begin
+      target = 32 * (5 + trial % 2) + (trial * 7) % 32;
       old_value = message_value[0][target];
       new_value = ~old_value;
-      fork
-        bus_write(MESSAGE_L1 + 4 * target, {24'h0, new_value});
-        begin
-          repeat (offset + 1) @(posedge hclk);
-          core_reset_assert();
-        end
-      join
+      start_units();
+      write_then_read(target, new_value, offset);
       if (transfers[0].error)
         message_known[0][target] = 1'b0;
-      core_cycles(6);
+      core_cycles(4);
       core_reset_release();
       check_release_time();
-      compare_slot(0, 5, message_known[0][target] ? -1 : 12 + offset);
+      compare_slot(0, target / 32, message_known[0][target] ? -1 : target % 32);
       if (!message_known[0][target]) begin
-        if (transfers[12 + offset].rdata[7:0] !== old_value && transfers[12 + offset].rdata[7:0] !== new_value)
-          fail($sformatf("message byte written during the core reset holds 0x%02h, neither 0x%02h nor 0x%02h",
-                         transfers[12 + offset].rdata[7:0], old_value, new_value));
-        model.write_message(0, target, transfers[12 + offset].rdata[7:0]);
-        message_value[0][target] = transfers[12 + offset].rdata[7:0];
+        if (transfers[target % 32].rdata[7:0] !== old_value && transfers[target % 32].rdata[7:0] !== new_value)
+          fail($sformatf("message byte written during the core reset at %0.1f ns holds 0x%02h, neither 0x%02h nor 0x%02h",
+                         offset, transfers[target % 32].rdata[7:0], old_value, new_value));
+        model.write_message(0, target, transfers[target % 32].rdata[7:0]);
+        message_value[0][target] = transfers[target % 32].rdata[7:0];
         message_known[0][target] = 1'b1;
       end
+      trial++;
     end
+    for (int slot = 0; slot < 2; slot++)
+      compare_slot(0, slot, -1);
+    compare_slot(1, 0, -1);
+    compare_slot(1, 1, -1);
+    start_strobes(300, 6000);
 
     // Traffic again, and the rewritten slot as the model has it
     write_apply();
