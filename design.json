@@ -81,7 +81,8 @@
       "+test=bus_errors",
       "+test=ionosphere",
       "+test=apply_reset",
-      "+test=short_bus_reset"
+      "+test=short_bus_reset",
+      "+test=slot_drift"
     ]
   },
   "spec": "doc/interface.rst",

@@ -607,6 +607,8 @@ module sbas_uplink_tb;
     int waits;
     realtime start_time;
     realtime end_time;
+    int unsigned start_edge;
+    int unsigned end_edge;
     logic [31:0] expected_start;
     bit expected_start_ok;
   } transfer_t;
@@ -658,6 +660,7 @@ module sbas_uplink_tb;
     hwrite = transfers[index].write;
     hsize = transfers[index].size;
     transfers[index].start_time = $realtime;
+    transfers[index].start_edge = core_edges;
     if (!transfers[index].write && transfers[index].trans[1] && needs_core(transfers[index].address, 1'b0))
       transfers[index].expected_start = model_register(transfers[index].address, transfers[index].expected_start_ok);
   endtask
@@ -748,6 +751,7 @@ module sbas_uplink_tb;
           transfers[active].error = response === 1'b1;
           transfers[active].rdata = data;
           transfers[active].end_time = $realtime;
+          transfers[active].end_edge = core_edges;
           finish_transfer(active);
         end
         active = addressed;
@@ -2391,6 +2395,183 @@ module sbas_uplink_tb;
     bus_check(SLOT_READY_L1);
   endtask
 
+  // Edge at which bit 0 of message j after the start begins, for a code NCO that starts from phase 0
+  // at edge start and keeps the word {rate, 16'h0}: the first state after 500 j PERIODS_PER_SYMBOL
+  // CODE_LENGTH carries
+  function automatic int unsigned message_edge(input int unsigned start, input logic [31:0] rate, input int periods,
+                                               input int length, input int message);
+    logic [127:0] carries;
+    logic [127:0] word;
+    word = {80'h0, rate, 16'h0};
+    carries = 128'(message) * 128'(500 * periods * length);
+    return start + int'(((carries << 48) + word - 1) / word);
+  endfunction
+
+  task automatic run_slot_drift();
+    localparam int FIRST_SLOT = 29;
+    localparam int MESSAGES = 4;
+    localparam int PULSE_BEFORE[MESSAGES] = '{2, 25, 120, 7};
+    localparam int PULSE_AFTER[MESSAGES] = '{1, 12, 60, 150};
+    logic [31:0] rate[2];
+    int length[2];
+    logic [31:0] ready[2];
+    logic [31:0] cleared;
+    logic [4:0] slot;
+    int unsigned start;
+    int unsigned start_edge;
+    int unsigned boundary[2][MESSAGES + 1];
+    int unsigned last_old[2][MESSAGES + 1];
+    int unsigned first_new[2][MESSAGES + 1];
+    int unsigned pulses[$];
+    int unsigned finish;
+    int unsigned low;
+    int unsigned high;
+    int count;
+    bit near;
+    bit found;
+    logic [31:0] data;
+
+    power_up();
+
+    // Short codes whose rates are off any whole number of cycles per chip, so that message ends drift
+    rate = '{32'hB5C2_8F5C, 32'hDC28_F5C3};
+    length = '{16, 20};
+    ready = '{32'hE000_0403, 32'hE000_0013};
+    for (int band = 0; band < 2; band++) begin
+      for (int message = 0; message <= MESSAGES; message++)
+        write_slot(band, (FIRST_SLOT + message) % 32, 23);
+      write_band(band, MOD_CODE_RATE, rate[band]);
+      write_band(band, MOD_CARRIER_RATE, band == 0 ? 32'h0234_5679 : 32'hFD00_1235);
+      write_band(band, CODE_CONFIG, {8'h0, 8'd1, 2'b0, 14'(length[band])});
+      write_band(band, MOD_CODE_INIT, band == 0 ? 32'h0AA : 32'h0F0F_1234);
+      write_band(band, SHAPER_01, 32'h0200_0100);
+      write_band(band, SHAPER_23, 32'h03FF_0080);
+      write_band(band, SHAPER_45, 32'h0000_0300);
+      write_band(band, SHAPER_67, 32'h0010_0020);
+    end
+    bus_write(SLOT_READY_L1, ready[0]);
+    bus_write(SLOT_READY_L5, ready[1]);
+    write_shadow(CONTROL, MOD_L1_EN | MOD_L5_EN);
+
+    // PPS count 29 at the start
+    for (int pulse = 0; pulse < FIRST_SLOT; pulse++) begin
+      pps_next = core_edges + 2;
+      while (pps_next != 0)
+        @(negedge core_clk);
+      core_cycles(3);
+    end
+    start_strobes(200, 8000);
+    apply_at_next(start);
+    wait_epoch(start);
+    start_edge = last_event_edge;
+    while (core_edges < start_edge + 4)
+      @(negedge core_clk);
+
+    // Message ends from the NCO arithmetic, and PPS pulses just before and just after each of them
+    finish = 0;
+    for (int band = 0; band < 2; band++)
+      for (int message = 0; message <= MESSAGES; message++) begin
+        boundary[band][message] = message_edge(start_edge, rate[band], 1, length[band], message);
+        last_old[band][message] = 0;
+        first_new[band][message] = 0;
+        if (message > 0) begin
+          pulses.push_back(boundary[band][message] - PULSE_BEFORE[message - 1]);
+          pulses.push_back(boundary[band][message] + PULSE_AFTER[message - 1]);
+        end
+        if (boundary[band][message] > finish)
+          finish = boundary[band][message];
+      end
+    finish += 1500;
+    pulses.sort();
+    fork
+      foreach (pulses[index]) begin
+        while (core_edges + 3 < pulses[index])
+          @(negedge core_clk);
+        pps_next = pulses[index];
+        while (pps_next != 0)
+          @(negedge core_clk);
+      end
+    join_none
+
+    // SECOND_COUNT back to back, and the ready words away from message ends
+    while (core_edges < finish) begin
+      near = 1'b0;
+      for (int band = 0; band < 2; band++)
+        for (int message = 1; message <= MESSAGES; message++)
+          if (core_edges + 600 > boundary[band][message] && core_edges < boundary[band][message] + 100)
+            near = 1'b1;
+      count = near ? 32 : 30;
+      for (int index = 0; index < count; index++) begin
+        transfer_set(index, 1'b0, SECOND_COUNT, 32'h0);
+        transfers[index].check_data = 1'b0;
+      end
+      if (!near) begin
+        transfer_set(30, 1'b0, SLOT_READY_L1, 32'h0);
+        transfer_set(31, 1'b0, SLOT_READY_L5, 32'h0);
+        transfers[30].check_data = 1'b0;
+        transfers[31].check_data = 1'b0;
+      end
+      bus_run(32);
+
+      // Each read latches at an edge after its start edge and no later than its end edge. SLOT and
+      // SLOT_READY change within 4 cycles of the state in which bit 0 begins.
+      for (int index = 0; index < 32; index++)
+        for (int band = 0; band < 2; band++) begin
+          low = 0;
+          high = 0;
+          for (int message = 1; message <= MESSAGES; message++) begin
+            if (boundary[band][message] + 4 <= transfers[index].start_edge + 1)
+              low = message;
+            if (boundary[band][message] <= transfers[index].end_edge)
+              high = message;
+          end
+          found = 1'b0;
+          if (transfers[index].address == SECOND_COUNT) begin
+            slot = band == 0 ? transfers[index].rdata[20:16] : transfers[index].rdata[28:24];
+            for (int message = low; message <= high; message++)
+              if (slot == 5'(FIRST_SLOT + message)) begin
+                found = 1'b1;
+                if (message < MESSAGES)
+                  last_old[band][message + 1] = transfers[index].start_edge;
+                if (first_new[band][message] == 0)
+                  first_new[band][message] = transfers[index].end_edge;
+              end
+            if (!found)
+              fail($sformatf("L%0d SLOT %0d read from edge %0d to %0d after the start, expected slot %0d to %0d",
+                             band == 0 ? 1 : 5, slot, transfers[index].start_edge - start_edge,
+                             transfers[index].end_edge - start_edge, (FIRST_SLOT + low) % 32,
+                             (FIRST_SLOT + high) % 32));
+          end else if (transfers[index].address == (band == 0 ? SLOT_READY_L1 : SLOT_READY_L5)) begin
+            cleared = 32'h0;
+            for (int message = 0; message <= MESSAGES; message++) begin
+              cleared |= 32'h1 << ((FIRST_SLOT + message) % 32);
+              if (message >= low && message <= high && transfers[index].rdata === (ready[band] & ~cleared))
+                found = 1'b1;
+            end
+            if (!found)
+              fail($sformatf("SLOT_READY_L%0d 0x%08h read from edge %0d to %0d after the start, %0d to %0d messages begun",
+                             band == 0 ? 1 : 5, transfers[index].rdata, transfers[index].start_edge - start_edge,
+                             transfers[index].end_edge - start_edge, low + 1, high + 1));
+          end
+        end
+    end
+
+    // Every message seen, each beginning where 250 bits of the code sent end
+    for (int band = 0; band < 2; band++)
+      for (int message = 1; message <= MESSAGES; message++) begin
+        if (first_new[band][message] == 0)
+          fail($sformatf("L%0d slot %0d never seen in SECOND_COUNT", band == 0 ? 1 : 5,
+                         (FIRST_SLOT + message) % 32));
+        else
+          $display("L%0d slot %0d begins at edge %0d after the start; seen from edge %0d to %0d", band == 0 ? 1 : 5,
+                   (FIRST_SLOT + message) % 32, boundary[band][message] - start_edge,
+                   last_old[band][message] - start_edge, first_new[band][message] - start_edge);
+      end
+    read_status(data);
+    if (data[6:5] !== 2'b00)
+      fail($sformatf("UNDERRUN flags %b with every slot ready", data[6:5]));
+  endtask
+
   // Every array starts cleared, also where a simulator fills variables at random
   initial begin
     model = new();
@@ -2426,6 +2607,7 @@ module sbas_uplink_tb;
       "ionosphere": run_ionosphere();
       "apply_reset": run_apply_reset();
       "short_bus_reset": run_short_bus_reset();
+      "slot_drift": run_slot_drift();
       default: fail({"unknown run ", test_name});
     endcase
     core_cycles(20);
