@@ -80,7 +80,9 @@
       "+test=message_slots",
       "+test=bus_errors",
       "+test=ionosphere",
-      "+test=symbol_edges"
+      "+test=symbol_edges",
+      "+test=apply_reset",
+      "+test=short_bus_reset"
     ]
   },
   "spec": "doc/interface.rst",

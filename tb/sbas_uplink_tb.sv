@@ -195,6 +195,14 @@ module sbas_uplink_tb;
 
   sbas_model model;
   sbas_relay relay;
+
+  // While the outcome of an apply cut by hresetn is open, the candidate is the core that took the new
+  // set and the model the core that did not.
+  sbas_model candidate;
+  bit outcome_open = 0;
+  bit outcome_old = 0;
+  bit outcome_new = 0;
+  bit outcome_completed = 0;
   string test_name;
   int errors = 0;
   bit bus_trace = 0;
@@ -250,12 +258,16 @@ module sbas_uplink_tb;
     end
     if (high_edges < 3) begin
       model.core_reset();
+      if (candidate != null)
+        candidate.core_reset();
     end else begin
       if (core_in_reset) begin
         core_in_reset = 1'b0;
         core_up_time = $realtime;
       end
       model.core_edge(epoch_strobe, pps_strobe, dl_l1_i, dl_l1_q, dl_l5_i, dl_l5_q);
+      if (candidate != null)
+        candidate.core_edge(epoch_strobe, pps_strobe, dl_l1_i, dl_l1_q, dl_l5_i, dl_l5_q);
     end
     if (model.event_count != previous_event_count) begin
       if (model.event_count != 0) begin
@@ -314,6 +326,12 @@ module sbas_uplink_tb;
     end
   endfunction
 
+  function automatic bit ports_match(input sbas_model reference);
+    return ul_l1_valid === reference.ul_l1_valid && ul_l1_i === reference.ul_l1_i && ul_l1_q === reference.ul_l1_q
+           && ul_l5_valid === reference.ul_l5_valid && ul_l5_i === reference.ul_l5_i
+           && ul_l5_q === reference.ul_l5_q;
+  endfunction
+
   // Strobe and relay drive
   int unsigned strobe_next = 0;
   int unsigned strobe_period = 0;
@@ -330,9 +348,18 @@ module sbas_uplink_tb;
     logic [7:0] next_i;
     logic [7:0] next_q;
 
-    if (core_started) begin
+    // Port checks. While an outcome is open they only rule candidates out. The ports clear as soon as
+    // core_rst_n falls, but the model resets at the next edge, so the half cycle between is skipped.
+    if (core_started && outcome_open) begin
+      if (!ports_match(model))
+        outcome_old = 1'b0;
+      if (candidate == null || !ports_match(candidate))
+        outcome_new = 1'b0;
+    end else if (core_started && (core_rst_n === 1'b1 || core_in_reset)) begin
       check_band(0, ul_l1_valid, ul_l1_i, ul_l1_q, model.ul_l1_valid, model.ul_l1_i, model.ul_l1_q);
       check_band(1, ul_l5_valid, ul_l5_i, ul_l5_q, model.ul_l5_valid, model.ul_l5_i, model.ul_l5_q);
+    end
+    if (core_started) begin
       if (measuring)
         measure_cycles++;
       if (scan_out !== 32'h0)
@@ -580,6 +607,8 @@ module sbas_uplink_tb;
     int waits;
     realtime start_time;
     realtime end_time;
+    int unsigned start_edge;
+    int unsigned end_edge;
     logic [31:0] expected_start;
     bit expected_start_ok;
   } transfer_t;
@@ -588,6 +617,7 @@ module sbas_uplink_tb;
   transfer_t transfers[MAX_TRANSFERS];
   bit bus_busy = 0;
   bit bus_release = 0;
+  bit bus_release_now = 0;
   int unsigned bus_idle_edges = 0;
 
   function automatic void transfer_set(input int index, input bit write, input int address, input logic [31:0] data);
@@ -630,6 +660,7 @@ module sbas_uplink_tb;
     hwrite = transfers[index].write;
     hsize = transfers[index].size;
     transfers[index].start_time = $realtime;
+    transfers[index].start_edge = core_edges;
     if (!transfers[index].write && transfers[index].trans[1] && needs_core(transfers[index].address, 1'b0))
       transfers[index].expected_start = model_register(transfers[index].address, transfers[index].expected_start_ok);
   endtask
@@ -661,16 +692,22 @@ module sbas_uplink_tb;
       transfers[index].error = 1'b0;
       transfers[index].rdata = '0;
     end
-    @(posedge hclk);
-    #1;
-    if (bus_release) begin
-      // Synchronous release, with the first address phase in the same cycle
+    if (bus_release_now) begin
+      // The caller stands 1 ns after an edge, which the reset was low at
       hresetn = 1'b1;
-      bus_release = 1'b0;
+      bus_release_now = 1'b0;
     end else begin
-      while (hresetn !== 1'b1) begin
-        @(posedge hclk);
-        #1;
+      @(posedge hclk);
+      #1;
+      if (bus_release) begin
+        // Synchronous release, with the first address phase in the same cycle
+        hresetn = 1'b1;
+        bus_release = 1'b0;
+      end else begin
+        while (hresetn !== 1'b1) begin
+          @(posedge hclk);
+          #1;
+        end
       end
     end
     present(0);
@@ -714,6 +751,7 @@ module sbas_uplink_tb;
           transfers[active].error = response === 1'b1;
           transfers[active].rdata = data;
           transfers[active].end_time = $realtime;
+          transfers[active].end_edge = core_edges;
           finish_transfer(active);
         end
         active = addressed;
@@ -831,7 +869,9 @@ module sbas_uplink_tb;
       case (area)
         AREA_APPLY: begin
           // A set that the core reset already wiped never reaches the model
-          if (core_rst_n === 1'b1 && !core_in_reset) begin
+          if (outcome_open) begin
+            outcome_completed = 1'b1;
+          end else if (core_rst_n === 1'b1 && !core_in_reset) begin
             model.apply(shadow);
             active_set = shadow;
           end
@@ -1063,6 +1103,7 @@ module sbas_uplink_tb;
     int unsigned limit;
     case (test_name)
       "round_trip": limit = 3_000_000;
+      "apply_reset": limit = 400_000;
       "epoch_limits": limit = 600_000;
       "symbol_edges": limit = 400_000;
       default: limit = 250_000;
@@ -1312,11 +1353,38 @@ module sbas_uplink_tb;
       bus_run(count);
   endtask
 
+  // Apply the shadows and start the units with a strobe that the core takes as its first event
+  task automatic start_units();
+    write_apply();
+    single_strobe(core_edges + 30);
+    core_cycles(100);
+  endtask
+
+  // A message write, then reads of the history and of the slot being sent. A negative offset leaves
+  // the core alone; any other asserts core_rst_n that long after the write's address phase.
+  task automatic write_then_read(input int target, input logic [7:0] value, input realtime offset);
+    transfer_set(0, 1'b1, MESSAGE_L1 + 4 * target, {24'h0, value});
+    transfer_set(1, 1'b0, HISTORY + 4, 32'h0);
+    transfer_set(2, 1'b0, MESSAGE_L1 + 4 * (target % 32), 32'h0);
+    fork
+      bus_run(3);
+      if (offset >= 0.0) begin
+        wait (bus_busy);
+        repeat (2) @(posedge hclk);
+        #(offset);
+        core_rst_n = 1'b0;
+      end
+    join
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] data;
     int unsigned target;
     logic [7:0] old_value;
     logic [7:0] new_value;
+    realtime span;
+    realtime offset;
+    int trial;
 
     workload_common(3);
     write_slots(0, 5, 1, 7);
@@ -1373,33 +1441,47 @@ module sbas_uplink_tb;
     wait_events(1);
     check_core_registers();
 
-    // Core reset during message writes, at four offsets into the write
-    for (int offset = 0; offset < 4; offset++) begin
-      target = 32 * 5 + 12 + offset;
+    // Core reset swept in sub-cycle steps across a message write and a history read behind it, with
+    // the units and the loop processor running. Each trial starts the units from a single strobe, which
+    // the core takes at once as its first after the reset.
+    stop_strobes();
+    write_slots(0, 6, 1, 8);
+    core_reset_assert();
+    core_cycles(6);
+    core_reset_release();
+    check_release_time();
+    start_units();
+    write_then_read(32 * 6, 8'h00, -1.0);
+    span = transfers[1].end_time - transfers[0].start_time - 20.0;
+    $display("message write and history read complete %0.1f ns after the write's address phase", span);
+    trial = 0;
+    for (offset = 1.1; offset < span; offset += 3.7) begin
+      target = 32 * (5 + trial % 2) + (trial * 7) % 32;
       old_value = message_value[0][target];
       new_value = ~old_value;
-      fork
-        bus_write(MESSAGE_L1 + 4 * target, {24'h0, new_value});
-        begin
-          repeat (offset + 1) @(posedge hclk);
-          core_reset_assert();
-        end
-      join
+      start_units();
+      write_then_read(target, new_value, offset);
       if (transfers[0].error)
         message_known[0][target] = 1'b0;
-      core_cycles(6);
+      core_cycles(4);
       core_reset_release();
       check_release_time();
-      compare_slot(0, 5, message_known[0][target] ? -1 : 12 + offset);
+      compare_slot(0, target / 32, message_known[0][target] ? -1 : target % 32);
       if (!message_known[0][target]) begin
-        if (transfers[12 + offset].rdata[7:0] !== old_value && transfers[12 + offset].rdata[7:0] !== new_value)
-          fail($sformatf("message byte written during the core reset holds 0x%02h, neither 0x%02h nor 0x%02h",
-                         transfers[12 + offset].rdata[7:0], old_value, new_value));
-        model.write_message(0, target, transfers[12 + offset].rdata[7:0]);
-        message_value[0][target] = transfers[12 + offset].rdata[7:0];
+        if (transfers[target % 32].rdata[7:0] !== old_value && transfers[target % 32].rdata[7:0] !== new_value)
+          fail($sformatf("message byte written during the core reset at %0.1f ns holds 0x%02h, neither 0x%02h nor 0x%02h",
+                         offset, transfers[target % 32].rdata[7:0], old_value, new_value));
+        model.write_message(0, target, transfers[target % 32].rdata[7:0]);
+        message_value[0][target] = transfers[target % 32].rdata[7:0];
         message_known[0][target] = 1'b1;
       end
+      trial++;
     end
+    for (int slot = 0; slot < 2; slot++)
+      compare_slot(0, slot, -1);
+    compare_slot(1, 0, -1);
+    compare_slot(1, 1, -1);
+    start_strobes(300, 6000);
 
     // Traffic again, and the rewritten slot as the model has it
     write_apply();
@@ -2161,6 +2243,452 @@ module sbas_uplink_tb;
     end
   endtask
 
+  // Three sets that differ in every sample, through their rates and shaping
+  localparam logic [31:0] SET_CODE_RATE[2][3] = '{'{32'h4000_0000, 32'h4C00_0123, 32'h3800_4567},
+                                                  '{32'h6000_0000, 32'h5400_0321, 32'h6C00_0765}};
+  localparam logic [31:0] SET_CARRIER_RATE[2][3] = '{'{32'h0400_0123, 32'h0620_0457, 32'hFB00_0789},
+                                                     '{32'h0300_0321, 32'hFD00_0654, 32'h0510_0987}};
+  localparam logic [31:0] SET_SHAPER[3][4] = '{'{32'h0080_0100, 32'h0040_0080, 32'h0000_0020, 32'h0010_0000},
+                                               '{32'h0100_00C0, 32'h03C0_0060, 32'h0020_0000, 32'h0000_03F0},
+                                               '{32'h03C0_0140, 32'h0090_0010, 32'h0000_0030, 32'h0008_0008}};
+
+  int active_index = 0;
+
+  // Writes every shadow that the set changes from its reset value
+  task automatic program_set(input int index, input bit restart);
+    int count;
+    count = 0;
+    for (int band = 0; band < 2; band++) begin
+      transfer_set(count, 1'b1, band * 'h80 + MOD_CODE_RATE, SET_CODE_RATE[band][index]);
+      transfer_set(count + 1, 1'b1, band * 'h80 + MOD_CARRIER_RATE, SET_CARRIER_RATE[band][index]);
+      transfer_set(count + 2, 1'b1, band * 'h80 + CODE_CONFIG, {8'h0, 8'd2, 2'b0, band == 0 ? 14'd50 : 14'd75});
+      transfer_set(count + 3, 1'b1, band * 'h80 + MOD_CODE_INIT, band == 0 ? 32'h2C5 : 32'h15C4_0A3B);
+      for (int pair = 0; pair < 4; pair++)
+        transfer_set(count + 4 + pair, 1'b1, band * 'h80 + SHAPER_01 + 4 * pair, SET_SHAPER[index][pair]);
+      count += 8;
+    end
+    transfer_set(count, 1'b1, CONTROL, MOD_L1_EN | MOD_L5_EN | (restart ? RESTART : 32'h0));
+    transfer_set(count + 1, 1'b1, ROUND_TRIP, 3 + index);
+    bus_run(count + 2);
+    for (int index = 0; index < count + 2; index++)
+      if (transfers[index].error || transfers[index].aborted)
+        fail($sformatf("shadow write to 0x%04h refused", transfers[index].address));
+  endtask
+
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    while (!core_in_reset)
+      @(negedge core_clk);
+    outcome_open = 1'b0;
+    candidate = null;
+    core_cycles(4);
+    core_reset_release();
+    while (core_in_reset)
+      @(negedge core_clk);
+    poll_core_up();
+  endtask
+
+  // APPLY write with hresetn asserted the given time after its address phase and released
+  // synchronously after the given number of bus cycles
+  task automatic cut_apply(input realtime offset, input int length);
+    candidate = new model;
+    candidate.apply(shadow);
+    outcome_old = 1'b1;
+    outcome_new = 1'b1;
+    outcome_completed = 1'b0;
+    outcome_open = 1'b1;
+    fork
+      bus_write(APPLY, 32'h0);
+      begin
+        wait (bus_busy);
+        repeat (2) @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+        shadow_reset();
+        repeat (length) @(posedge hclk);
+        #2;
+        hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // PENDING and the running flags rule out a candidate before the event
+  task automatic outcome_status();
+    logic [31:0] mask;
+    bit ok;
+    mask = PENDING | RUNNING_MASK;
+    core_cycles(20);
+    transfer_set(0, 1'b0, CORE_STATUS, 32'h0);
+    transfers[0].check_data = 1'b0;
+    bus_run(1);
+    if (transfers[0].error || (transfers[0].rdata & mask) !== (model.core_register(CORE_STATUS, ok) & mask))
+      outcome_old = 1'b0;
+    if (transfers[0].error || (transfers[0].rdata & mask) !== (candidate.core_register(CORE_STATUS, ok) & mask))
+      outcome_new = 1'b0;
+  endtask
+
+  // After the event: the core must run exactly the set it had or exactly the new one
+  task automatic settle_outcome(input string name, input int old_index, input int new_index, output bit settled);
+    string result;
+    string response;
+    // A completed APPLY write was acknowledged by the core, so only the new set may follow it
+    response = "cut off";
+    if (outcome_completed) begin
+      outcome_old = 1'b0;
+      response = "completed";
+    end
+    settled = 1'b1;
+    if (outcome_old && outcome_new) begin
+      result = "sets not told apart";
+      fail($sformatf("%s: the bench could not tell set %0d from set %0d", name, old_index, new_index));
+    end else if (outcome_new) begin
+      model = candidate;
+      active_index = new_index;
+      result = $sformatf("new set %0d active", new_index);
+    end else if (outcome_old) begin
+      active_index = old_index;
+      result = $sformatf("set %0d found in the core active", old_index);
+    end else begin
+      settled = 1'b0;
+      transfer_set(0, 1'b0, CORE_STATUS, 32'h0);
+      transfers[0].check_data = 1'b0;
+      bus_run(1);
+      result = $sformatf("neither set active, CORE_STATUS 0x%08h", transfers[0].rdata);
+      fail($sformatf("%s: the core runs neither set %0d, found in it, nor the new set %0d (APPLY %s)", name,
+                     old_index, new_index, response));
+    end
+    candidate = null;
+    if (settled)
+      outcome_open = 1'b0;
+    $display("%s: APPLY %s, %s", name, response, result);
+  endtask
+
+  task automatic run_apply_reset();
+    realtime span;
+    realtime offset;
+    int trial;
+    int length;
+    bit settled;
+    string name;
+
+    power_up();
+    write_slot(0, 0, 13);
+    write_slot(1, 0, 13);
+
+    // An undisturbed APPLY sets the span of the sweep, which ends two bus cycles after its completion
+    program_set(0, 1'b0);
+    write_apply();
+    span = transfers[0].end_time - transfers[0].start_time - 20.0;
+    $display("APPLY write completes %0.1f ns after its address phase", span);
+    span += 40.0;
+
+    trial = 0;
+    for (offset = 1.5; offset < span; offset += 5.3) begin
+      // A pending set waits in a core fresh out of reset, whose first strobe is taken at once
+      core_reset_pulse();
+      program_set(trial % 3, 1'b0);
+      write_apply();
+      program_set((trial + 1) % 3, 1'b0);
+      length = 1 + trial % 2;
+      name = $sformatf("hresetn at %0.1f ns for %0d cycles, set %0d pending", offset, length, trial % 3);
+      cut_apply(offset, length);
+      outcome_status();
+      single_strobe(core_edges + 40);
+      core_cycles(60);
+      settle_outcome(name, trial % 3, (trial + 1) % 3, settled);
+
+      // The modulators run, nothing is pending, and the new set restarts them
+      if (settled) begin
+        program_set((trial + 2) % 3, 1'b1);
+        length = 3 - length;
+        name = $sformatf("hresetn at %0.1f ns for %0d cycles, set %0d active", offset, length, active_index);
+        cut_apply(offset, length);
+        outcome_status();
+        single_strobe(last_event_edge + MINIMUM_SPACING + 20);
+        core_cycles(60);
+        settle_outcome(name, active_index, (trial + 2) % 3, settled);
+      end
+      trial++;
+    end
+
+    if (!outcome_open) begin
+      read_common_status();
+      read_band_status(0);
+      read_band_status(1);
+    end
+  endtask
+
+  // A read cut by hresetn, which only the next bus edge sees low. Returns 1 ns after that edge, where
+  // the release and the next address phase are due.
+  task automatic cut_read(input int address, input realtime offset);
+    transfer_set(0, 1'b0, address, 32'h0);
+    transfers[0].check_data = 1'b0;
+    fork
+      bus_run(1);
+      begin
+        wait (bus_busy);
+        repeat (2) @(posedge hclk);
+        #(offset);
+        hresetn = 1'b0;
+        shadow_reset();
+        @(posedge hclk);
+        #1;
+        wait (!bus_busy);
+      end
+    join
+  endtask
+
+  task automatic run_short_bus_reset();
+    localparam int CUT_BYTE = 32 * 7 + 3;
+    localparam int NEXT_BYTE = 32 * 7 + 17;
+    localparam logic [7:0] CUT_VALUE = 8'h3C;
+    localparam logic [7:0] NEXT_VALUE = 8'hC3;
+    localparam logic [31:0] READY_VALUE = 32'h8421_1248;
+    realtime span;
+    realtime offset;
+    int fresh;
+    int address;
+    logic [31:0] value;
+    string name;
+
+    power_up();
+    write_slot(0, 7, 17);
+    for (int slot = 0; slot < 3; slot++)
+      write_slot(1, slot, 17);
+    transfer_set(0, 1'b1, MESSAGE_L1 + 4 * CUT_BYTE, CUT_VALUE);
+    transfer_set(1, 1'b1, MESSAGE_L1 + 4 * NEXT_BYTE, NEXT_VALUE);
+    transfer_set(2, 1'b1, SLOT_READY_L1, READY_VALUE);
+    bus_run(3);
+
+    // An undisturbed read gives the time it is in flight
+    transfer_set(0, 1'b0, MESSAGE_L1 + 4 * CUT_BYTE, 32'h0);
+    bus_run(1);
+    span = transfers[0].end_time - transfers[0].start_time - 20.0;
+    $display("message read completes %0.1f ns after its address phase", span);
+
+    fresh = 0;
+    for (offset = 1.3; offset < span; offset += 3.1) begin
+      // Message read next
+      cut_read(MESSAGE_L1 + 4 * CUT_BYTE, offset);
+      transfer_set(0, 1'b0, MESSAGE_L1 + 4 * NEXT_BYTE, 32'h0);
+      transfers[0].check_data = 1'b0;
+      bus_release_now = 1'b1;
+      bus_run(1);
+      name = $sformatf("hresetn %0.1f ns into a read of 0x%04h", offset, MESSAGE_L1 + 4 * CUT_BYTE);
+      if (transfers[0].error || transfers[0].rdata !== {24'h0, NEXT_VALUE})
+        fail($sformatf("%s: read of 0x%04h in the first cycle after it returned 0x%08h with %s, expected 0x%08h",
+                       name, MESSAGE_L1 + 4 * NEXT_BYTE, transfers[0].rdata, transfers[0].error ? "ERROR" : "OKAY",
+                       {24'h0, NEXT_VALUE}));
+
+      // Message write next, then its read-back
+      address = MESSAGE_L5 + 4 * fresh;
+      value = {24'h0, ~message_value[1][fresh]};
+      cut_read(MESSAGE_L1 + 4 * CUT_BYTE, offset);
+      transfer_set(0, 1'b1, address, value);
+      transfer_set(1, 1'b0, address, 32'h0);
+      transfers[1].check_data = 1'b0;
+      bus_release_now = 1'b1;
+      bus_run(2);
+      if (transfers[0].error || transfers[1].error || transfers[1].rdata !== value)
+        fail($sformatf("%s: write of 0x%02h to 0x%04h in the first cycle after it, then %s, reads back 0x%08h",
+                       name, value[7:0], address, transfers[0].error ? "ERROR" : "OKAY", transfers[1].rdata));
+      fresh++;
+
+      // Core register read next
+      cut_read(MESSAGE_L1 + 4 * CUT_BYTE, offset);
+      transfer_set(0, 1'b0, SLOT_READY_L1, 32'h0);
+      transfers[0].check_data = 1'b0;
+      bus_release_now = 1'b1;
+      bus_run(1);
+      if (transfers[0].error || transfers[0].rdata !== READY_VALUE)
+        fail($sformatf("%s: read of SLOT_READY_L1 in the first cycle after it returned 0x%08h with %s, expected 0x%08h",
+                       name, transfers[0].rdata, transfers[0].error ? "ERROR" : "OKAY", READY_VALUE));
+    end
+
+    // Nothing else moved
+    compare_slot(0, 7, -1);
+    for (int slot = 0; slot < 3; slot++)
+      compare_slot(1, slot, -1);
+    bus_check(SLOT_READY_L1);
+  endtask
+
+  // Edge at which bit 0 of message j after the start begins, for a code NCO that starts from phase 0
+  // at edge start and keeps the word {rate, 16'h0}: the first state after 500 j PERIODS_PER_SYMBOL
+  // CODE_LENGTH carries
+  function automatic int unsigned message_edge(input int unsigned start, input logic [31:0] rate, input int periods,
+                                               input int length, input int message);
+    logic [127:0] carries;
+    logic [127:0] word;
+    word = {80'h0, rate, 16'h0};
+    carries = 128'(message) * 128'(500 * periods * length);
+    return start + int'(((carries << 48) + word - 1) / word);
+  endfunction
+
+  task automatic run_slot_drift();
+    localparam int FIRST_SLOT = 29;
+    localparam int MESSAGES = 4;
+    localparam int PULSE_BEFORE[MESSAGES] = '{2, 25, 120, 7};
+    localparam int PULSE_AFTER[MESSAGES] = '{1, 12, 60, 150};
+    logic [31:0] rate[2];
+    int length[2];
+    logic [31:0] ready[2];
+    logic [31:0] cleared;
+    logic [4:0] slot;
+    int unsigned start;
+    int unsigned start_edge;
+    int unsigned boundary[2][MESSAGES + 1];
+    int unsigned last_old[2][MESSAGES + 1];
+    int unsigned first_new[2][MESSAGES + 1];
+    int unsigned pulses[$];
+    int unsigned finish;
+    int unsigned low;
+    int unsigned high;
+    int count;
+    bit near;
+    bit found;
+    logic [31:0] data;
+
+    power_up();
+
+    // Short codes whose rates are off any whole number of cycles per chip, so that message ends drift
+    rate = '{32'hB5C2_8F5C, 32'hDC28_F5C3};
+    length = '{16, 20};
+    ready = '{32'hE000_0403, 32'hE000_0013};
+    for (int band = 0; band < 2; band++) begin
+      for (int message = 0; message <= MESSAGES; message++)
+        write_slot(band, (FIRST_SLOT + message) % 32, 23);
+      write_band(band, MOD_CODE_RATE, rate[band]);
+      write_band(band, MOD_CARRIER_RATE, band == 0 ? 32'h0234_5679 : 32'hFD00_1235);
+      write_band(band, CODE_CONFIG, {8'h0, 8'd1, 2'b0, 14'(length[band])});
+      write_band(band, MOD_CODE_INIT, band == 0 ? 32'h0AA : 32'h0F0F_1234);
+      write_band(band, SHAPER_01, 32'h0200_0100);
+      write_band(band, SHAPER_23, 32'h03FF_0080);
+      write_band(band, SHAPER_45, 32'h0000_0300);
+      write_band(band, SHAPER_67, 32'h0010_0020);
+    end
+    bus_write(SLOT_READY_L1, ready[0]);
+    bus_write(SLOT_READY_L5, ready[1]);
+    write_shadow(CONTROL, MOD_L1_EN | MOD_L5_EN);
+
+    // PPS count 29 at the start
+    for (int pulse = 0; pulse < FIRST_SLOT; pulse++) begin
+      pps_next = core_edges + 2;
+      while (pps_next != 0)
+        @(negedge core_clk);
+      core_cycles(3);
+    end
+    start_strobes(200, 8000);
+    apply_at_next(start);
+    wait_epoch(start);
+    start_edge = last_event_edge;
+    while (core_edges < start_edge + 4)
+      @(negedge core_clk);
+
+    // Message ends from the NCO arithmetic, and PPS pulses just before and just after each of them
+    finish = 0;
+    for (int band = 0; band < 2; band++)
+      for (int message = 0; message <= MESSAGES; message++) begin
+        boundary[band][message] = message_edge(start_edge, rate[band], 1, length[band], message);
+        last_old[band][message] = 0;
+        first_new[band][message] = 0;
+        if (message > 0) begin
+          pulses.push_back(boundary[band][message] - PULSE_BEFORE[message - 1]);
+          pulses.push_back(boundary[band][message] + PULSE_AFTER[message - 1]);
+        end
+        if (boundary[band][message] > finish)
+          finish = boundary[band][message];
+      end
+    finish += 1500;
+    pulses.sort();
+    fork
+      foreach (pulses[index]) begin
+        while (core_edges + 3 < pulses[index])
+          @(negedge core_clk);
+        pps_next = pulses[index];
+        while (pps_next != 0)
+          @(negedge core_clk);
+      end
+    join_none
+
+    // SECOND_COUNT back to back, and the ready words away from message ends
+    while (core_edges < finish) begin
+      near = 1'b0;
+      for (int band = 0; band < 2; band++)
+        for (int message = 1; message <= MESSAGES; message++)
+          if (core_edges + 600 > boundary[band][message] && core_edges < boundary[band][message] + 100)
+            near = 1'b1;
+      count = near ? 32 : 30;
+      for (int index = 0; index < count; index++) begin
+        transfer_set(index, 1'b0, SECOND_COUNT, 32'h0);
+        transfers[index].check_data = 1'b0;
+      end
+      if (!near) begin
+        transfer_set(30, 1'b0, SLOT_READY_L1, 32'h0);
+        transfer_set(31, 1'b0, SLOT_READY_L5, 32'h0);
+        transfers[30].check_data = 1'b0;
+        transfers[31].check_data = 1'b0;
+      end
+      bus_run(32);
+
+      // Each read latches at an edge after its start edge and no later than its end edge. SLOT and
+      // SLOT_READY change within 4 cycles of the state in which bit 0 begins.
+      for (int index = 0; index < 32; index++)
+        for (int band = 0; band < 2; band++) begin
+          low = 0;
+          high = 0;
+          for (int message = 1; message <= MESSAGES; message++) begin
+            if (boundary[band][message] + 4 <= transfers[index].start_edge + 1)
+              low = message;
+            if (boundary[band][message] <= transfers[index].end_edge)
+              high = message;
+          end
+          found = 1'b0;
+          if (transfers[index].address == SECOND_COUNT) begin
+            slot = band == 0 ? transfers[index].rdata[20:16] : transfers[index].rdata[28:24];
+            for (int message = low; message <= high; message++)
+              if (slot == 5'(FIRST_SLOT + message)) begin
+                found = 1'b1;
+                if (message < MESSAGES)
+                  last_old[band][message + 1] = transfers[index].start_edge;
+                if (first_new[band][message] == 0)
+                  first_new[band][message] = transfers[index].end_edge;
+              end
+            if (!found)
+              fail($sformatf("L%0d SLOT %0d read from edge %0d to %0d after the start, expected slot %0d to %0d",
+                             band == 0 ? 1 : 5, slot, transfers[index].start_edge - start_edge,
+                             transfers[index].end_edge - start_edge, (FIRST_SLOT + low) % 32,
+                             (FIRST_SLOT + high) % 32));
+          end else if (transfers[index].address == (band == 0 ? SLOT_READY_L1 : SLOT_READY_L5)) begin
+            cleared = 32'h0;
+            for (int message = 0; message <= MESSAGES; message++) begin
+              cleared |= 32'h1 << ((FIRST_SLOT + message) % 32);
+              if (message >= low && message <= high && transfers[index].rdata === (ready[band] & ~cleared))
+                found = 1'b1;
+            end
+            if (!found)
+              fail($sformatf("SLOT_READY_L%0d 0x%08h read from edge %0d to %0d after the start, %0d to %0d messages begun",
+                             band == 0 ? 1 : 5, transfers[index].rdata, transfers[index].start_edge - start_edge,
+                             transfers[index].end_edge - start_edge, low + 1, high + 1));
+          end
+        end
+    end
+
+    // Every message seen, each beginning where 250 bits of the code sent end
+    for (int band = 0; band < 2; band++)
+      for (int message = 1; message <= MESSAGES; message++) begin
+        if (first_new[band][message] == 0)
+          fail($sformatf("L%0d slot %0d never seen in SECOND_COUNT", band == 0 ? 1 : 5,
+                         (FIRST_SLOT + message) % 32));
+        else
+          $display("L%0d slot %0d begins at edge %0d after the start; seen from edge %0d to %0d", band == 0 ? 1 : 5,
+                   (FIRST_SLOT + message) % 32, boundary[band][message] - start_edge,
+                   last_old[band][message] - start_edge, first_new[band][message] - start_edge);
+      end
+    read_status(data);
+    if (data[6:5] !== 2'b00)
+      fail($sformatf("UNDERRUN flags %b with every slot ready", data[6:5]));
+  endtask
+
   // Every array starts cleared, also where a simulator fills variables at random
   initial begin
     model = new();
@@ -2191,10 +2719,15 @@ module sbas_uplink_tb;
       "apply_race": run_apply_race();
       "round_trip": run_round_trip();
       "epoch_limits": run_epoch_limits();
-      "message_slots": run_message_slots();
+      "message_slots": begin
+        run_message_slots();
+        run_slot_drift();
+      end
       "bus_errors": run_bus_errors();
       "ionosphere": run_ionosphere();
       "symbol_edges": run_symbol_edges();
+      "apply_reset": run_apply_reset();
+      "short_bus_reset": run_short_bus_reset();
       default: fail({"unknown run ", test_name});
     endcase
     core_cycles(20);
