@@ -79,7 +79,10 @@
       "+test=epoch_limits",
       "+test=message_slots",
       "+test=bus_errors",
-      "+test=ionosphere"
+      "+test=ionosphere",
+      "+test=symbol_edges",
+      "+test=apply_reset",
+      "+test=short_bus_reset"
     ]
   },
   "spec": "doc/interface.rst",

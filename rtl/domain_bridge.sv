@@ -4,6 +4,11 @@
 // the next event starts, and serve register, message and history accesses. Each reset clears only its own
 // side, and each side answers only after it has seen the other side low, so no reset can create a request
 // or an acknowledge.
+//
+// hresetn clears the shadows and the bus-side access registers while the core may be taking them, so the
+// core holds what it takes (a set in staging_q, an access in request_*_q) until it has seen hresetn high
+// at 3 more edges, and drops it otherwise. The bus raises a request only when the core shows, through an
+// idle level, that it has finished what it was serving and has seen the request low.
 
 module domain_bridge
   import sbas_pkg::config_t;
@@ -72,30 +77,48 @@ module domain_bridge
 
   localparam config_t RESET_CONFIG = config_reset();
 
+  typedef enum logic [1:0] {
+    APPLY_RELEASE,
+    APPLY_READY,
+    APPLY_HOLD,
+    APPLY_ACKNOWLEDGE
+  } apply_state_t;
+
   typedef enum logic [2:0] {
     RELEASE,
     READY,
+    HOLD,
     EXECUTE,
     MEMORY,
     ACKNOWLEDGE
   } access_state_t;
 
   // bus side
+  logic          bus_running_q;
   logic          apply_request_q;
   logic          apply_ack;
+  logic          apply_idle;
   logic          access_request_q;
   logic          access_ack;
+  logic          access_idle;
   logic [31:0]   access_write_data_q;
   logic [31:0]   access_read_data_q;
 
   // core side
   logic          core_reset_q;
+  logic          bus_running;
   logic          apply_request;
-  logic          apply_armed_q;
+  apply_state_t  apply_state_q;
+  logic [1:0]    apply_hold_q;
+  logic          apply_idle_q;
   logic          apply_ack_q;
-  logic          copy;
+  logic          stage;
+  logic          confirmed;
+  logic          commit;
+  logic          staging_clk;
   logic          pending_clk;
   logic          active_clk;
+  config_t       staging_q;
   config_t       pending_q;
   config_t       active_q;
   logic          pending_valid_q;
@@ -109,6 +132,8 @@ module domain_bridge
   logic          invalidate_q;
   logic          access_request;
   access_state_t access_state_q;
+  logic [1:0]    access_hold_q;
+  logic          access_idle_q;
   logic          access_ack_q;
   logic [15:2]   request_address_q;
   logic          request_write_q;
@@ -137,14 +162,39 @@ module domain_bridge
     .data_out (core_in_reset)
   );
 
+  // bus reset seen by the core
+  // We pass a register and not the port, so that the crossing is bounded like the other bus registers.
+  // It clears at once with hresetn and stays low for at least one hclk cycle.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      bus_running_q <= 1'b0;
+    end else begin
+      bus_running_q <= 1'b1;
+    end
+  end
+
+  synchronizer u_sync_bus_reset (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (bus_running_q),
+    .data_out (bus_running)
+  );
+
   // apply, bus side
-  // The acknowledge synchronizers reset high, so after hresetn the bus waits for the core's real level
-  // before it raises a new request.
+  // The acknowledge synchronizers reset high and the idle synchronizers low, so after hresetn the bus
+  // waits for the core's real levels before it raises a new request.
   synchronizer #(.RESET_VALUE(1'b1)) u_sync_apply_ack (
     .clk      (hclk),
     .rst_n    (hresetn),
     .data_in  (apply_ack_q),
     .data_out (apply_ack)
+  );
+
+  synchronizer u_sync_apply_idle (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (apply_idle_q),
+    .data_out (apply_idle)
   );
 
   always_ff @(posedge hclk or negedge hresetn) begin
@@ -154,7 +204,7 @@ module domain_bridge
       if (apply_ack || core_in_reset) begin
         apply_request_q <= 1'b0;
       end
-    end else if (apply_wanted && !apply_ack && !core_in_reset) begin
+    end else if (apply_wanted && apply_idle && !apply_ack && !core_in_reset) begin
       apply_request_q <= 1'b1;
     end
   end
@@ -170,6 +220,13 @@ module domain_bridge
     .data_out (access_ack)
   );
 
+  synchronizer u_sync_access_idle (
+    .clk      (hclk),
+    .rst_n    (hresetn),
+    .data_in  (access_idle_q),
+    .data_out (access_idle)
+  );
+
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       access_request_q <= 1'b0;
@@ -180,7 +237,7 @@ module domain_bridge
         if (access_ack || core_in_reset) begin
           access_request_q <= 1'b0;
         end
-      end else if (access_wanted && !access_ack && !core_in_reset) begin
+      end else if (access_wanted && access_idle && !access_ack && !core_in_reset) begin
         access_request_q <= 1'b1;
         access_write_data_q <= access_write_data;
       end
@@ -193,9 +250,23 @@ module domain_bridge
   assign access_done = access_request_q && access_ack;
   assign access_read_data = access_read_data_q;
 
+  // handshake checks, bus side
+  // The core leaves idle at least 3 edges before it acknowledges, so a request is never completed while
+  // its idle level is still seen high.
+  always @(posedge hclk) begin
+    if (apply_done) begin
+      assert (!apply_idle);
+    end
+    if (access_done) begin
+      assert (!access_idle);
+    end
+  end
+
   // apply, core side
   // The request synchronizers reset high, so after a core reset a request is taken only once its level
-  // has been seen low. We hold the copy off from event_soon to event_now to keep next_config still.
+  // has been seen low. A staged set is confirmed by bus_running at the 3 edges after the copy. Once
+  // confirmed it is a whole copy and may still commit after a later bus reset. We hold the commit off from
+  // event_soon to event_now to keep next_config still.
   synchronizer #(.RESET_VALUE(1'b1)) u_sync_apply_request (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -203,22 +274,65 @@ module domain_bridge
     .data_out (apply_request)
   );
 
-  assign copy = apply_armed_q && apply_request && !apply_ack_q && !event_soon && !window_q;
+  assign stage = apply_state_q == APPLY_READY && apply_request;
+  assign confirmed = apply_hold_q == 2'd3 || (apply_hold_q == 2'd2 && bus_running);
+  assign commit = apply_state_q == APPLY_HOLD && confirmed && !event_soon && !window_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      apply_armed_q <= 1'b0;
+      apply_state_q <= APPLY_RELEASE;
+      apply_hold_q <= 2'd0;
+      apply_idle_q <= 1'b0;
       apply_ack_q <= 1'b0;
     end else begin
-      if (!apply_request) begin
-        apply_armed_q <= 1'b1;
-      end
-      if (copy) begin
-        apply_ack_q <= 1'b1;
-      end else if (!apply_request) begin
-        apply_ack_q <= 1'b0;
-      end
+      case (apply_state_q)
+        APPLY_RELEASE: begin
+          if (!apply_request) begin
+            apply_idle_q <= 1'b1;
+            apply_state_q <= APPLY_READY;
+          end
+        end
+        APPLY_READY: begin
+          if (apply_request) begin
+            apply_hold_q <= 2'd0;
+            apply_idle_q <= 1'b0;
+            apply_state_q <= APPLY_HOLD;
+          end
+        end
+        APPLY_HOLD: begin
+          if (commit) begin
+            apply_ack_q <= 1'b1;
+            apply_state_q <= APPLY_ACKNOWLEDGE;
+          end else if (confirmed) begin
+            apply_hold_q <= 2'd3;
+          end else if (bus_running) begin
+            apply_hold_q <= apply_hold_q + 2'd1;
+          end else begin
+            apply_state_q <= APPLY_RELEASE;
+          end
+        end
+        APPLY_ACKNOWLEDGE: begin
+          if (!apply_request) begin
+            apply_ack_q <= 1'b0;
+            apply_idle_q <= 1'b1;
+            apply_state_q <= APPLY_READY;
+          end
+        end
+      endcase
     end
+  end
+
+  // staged set
+  // No reset, since a set is always copied in before it can commit.
+  clock_gate u_gate_staging (
+    .clk         (clk),
+    .enable      (stage),
+    .test_enable (scan_en),
+    .gated_clk   (staging_clk)
+  );
+
+  always_ff @(posedge staging_clk) begin
+    staging_q <= shadow;
   end
 
   // pending set
@@ -226,7 +340,7 @@ module domain_bridge
   // simulation whose reset never shows a falling edge.
   clock_gate u_gate_pending (
     .clk         (clk),
-    .enable      (copy || !rst_n),
+    .enable      (commit || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pending_clk)
   );
@@ -235,7 +349,7 @@ module domain_bridge
     if (!rst_n) begin
       pending_q <= RESET_CONFIG;
     end else begin
-      pending_q <= shadow;
+      pending_q <= staging_q;
     end
   end
 
@@ -256,7 +370,7 @@ module domain_bridge
       start_trk_q <= '0;
       invalidate_q <= 1'b0;
     end else begin
-      if (copy) begin
+      if (commit) begin
         pending_valid_q <= 1'b1;
       end else if (event_soon) begin
         pending_valid_q <= 1'b0;
@@ -305,6 +419,53 @@ module domain_bridge
     end
   end
 
+  // handshake checks, core side
+  // A set commits no sooner than 3 edges after its copy and only with bus_running seen at each of them,
+  // and pending_q stays still at the edges from event_soon to event_now. An access executes only after
+  // its own 3 edges with bus_running. Each idle and acknowledge check is guarded by the term it starts
+  // from, so that a four-state run whose core has not been reset yet skips it.
+  always @(posedge clk) begin
+    if (rst_n && apply_idle_q) begin
+      assert (apply_state_q == APPLY_READY);
+    end
+    if (rst_n && apply_state_q == APPLY_READY) begin
+      assert (apply_idle_q);
+    end
+    if (rst_n && apply_ack_q) begin
+      assert (apply_state_q == APPLY_ACKNOWLEDGE);
+    end
+    if (rst_n && apply_state_q == APPLY_ACKNOWLEDGE) begin
+      assert (apply_ack_q);
+    end
+    if (rst_n && access_idle_q) begin
+      assert (access_state_q == READY);
+    end
+    if (rst_n && access_state_q == READY) begin
+      assert (access_idle_q);
+    end
+    if (rst_n && access_ack_q) begin
+      assert (access_state_q == ACKNOWLEDGE);
+    end
+    if (rst_n && access_state_q == ACKNOWLEDGE) begin
+      assert (access_ack_q);
+    end
+    if (rst_n && access_state_q == HOLD) begin
+      assert (access_hold_q != 2'd3);
+    end
+    if (rst_n && commit) begin
+      assert ($past(apply_state_q, 1) == APPLY_HOLD && $past(apply_state_q, 2) == APPLY_HOLD);
+      assert (apply_hold_q == 2'd3 || ($past(bus_running, 1) && $past(bus_running, 2)));
+    end
+    if (rst_n && $past(rst_n) && ($past(event_soon) || $past(window_q))) begin
+      assert (pending_q == $past(pending_q));
+    end
+    if (rst_n && access_state_q == EXECUTE) begin
+      assert ($past(access_state_q, 1) == HOLD && $past(access_state_q, 3) == HOLD);
+      assert ($past(access_state_q, 4) == READY);
+      assert ($past(bus_running, 1) && $past(bus_running, 2) && $past(bus_running, 3));
+    end
+  end
+
   // access, core side
   synchronizer #(.RESET_VALUE(1'b1)) u_sync_access_request (
     .clk      (clk),
@@ -320,6 +481,8 @@ module domain_bridge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_state_q <= RELEASE;
+      access_hold_q <= 2'd0;
+      access_idle_q <= 1'b0;
       access_ack_q <= 1'b0;
       request_address_q <= '0;
       request_write_q <= 1'b0;
@@ -333,6 +496,7 @@ module domain_bridge
       case (access_state_q)
         RELEASE: begin
           if (!access_request) begin
+            access_idle_q <= 1'b1;
             access_state_q <= READY;
           end
         end
@@ -341,7 +505,18 @@ module domain_bridge
             request_address_q <= access_address;
             request_write_q <= access_write;
             request_data_q <= access_write_data_q;
+            access_hold_q <= 2'd0;
+            access_idle_q <= 1'b0;
+            access_state_q <= HOLD;
+          end
+        end
+        HOLD: begin
+          if (!bus_running) begin
+            access_state_q <= RELEASE;
+          end else if (access_hold_q == 2'd2) begin
             access_state_q <= EXECUTE;
+          end else begin
+            access_hold_q <= access_hold_q + 2'd1;
           end
         end
         EXECUTE: begin
@@ -365,6 +540,7 @@ module domain_bridge
         ACKNOWLEDGE: begin
           if (!access_request) begin
             access_ack_q <= 1'b0;
+            access_idle_q <= 1'b1;
             access_state_q <= READY;
           end
         end
