@@ -2,11 +2,12 @@
 Design review
 =============
 
-The plan was reviewed once before design work, by reviewers who had no
-part in it and worked only from the statement of work and the plan. Each
-finding below came with a concrete failing case. The plan now carries
-every fix. The last column names the bench run (``+test=NAME``) or flow
-step that shows the fix.
+The plan was reviewed before design work, by reviewers who had no part
+in it and worked only from the statement of work and the plan, and a
+second time after the RTL freeze in the same way. Each finding below came
+with a concrete failing case. The plan now carries every fix. The last
+column names the bench run (``+test=NAME``) or flow step that shows the
+fix, or that shows the case held for the design.
 
 .. list-table::
    :header-rows: 1
@@ -103,7 +104,8 @@ step that shows the fix.
        write cleared the address registers asynchronously, so a mixed
        address was written.
      - Registers that drive SRAM pins have no asynchronous reset, and
-       the chip selects are cleared synchronously.
+       the chip selects are cleared synchronously. Finding 17 showed
+       this to be short of the goal and replaced it.
      - ``core_reset`` run asserting the reset during a message write,
        then checking the slots
    * - 10
@@ -131,3 +133,82 @@ step that shows the fix.
        38,000.
      - Estimates corrected. The first synthesis sets ``CORRELATORS``.
      - the first synthesis' cell count in runs/
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 14
+     - serious
+     - The correlators dumped on the station's epoch strobe, but the
+       relay's delay is not a whole number of epochs, so a downlink
+       symbol edge falls anywhere in the dump. A sign change half way
+       through sums +A and -A to nothing, and at offset f the prompt
+       keeps only abs(1 - 2f) of its amplitude. With random data one
+       epoch in four is lost for as long as the delay stays there. A
+       bench whose delay is whole epochs passes.
+     - Each tracker integrates over its own replica's code periods, and
+       every event reports the last period that ended at least one state
+       before it. Snapshots and history stay on the epoch strobe.
+     - ``symbol_edges`` run: relay delays of 0.5, 0.3, 0.03, 0.97 and
+       one sample off whole epochs, prompt power held within 5% of a
+       whole symbol's. The epoch-long dumps of the old design read 0.000
+       of it at 0.5.
+   * - 15
+     - did not hold
+     - A slot that changed on PPS while bits follow the steered code would
+       send 251 bits or cut the last one, once the code drifts against
+       PPS.
+     - Already so in the design: PPS picks only the first slot at a
+       start, and each slot follows the last after exactly 250 bits. The
+       interface document now says so in words.
+     - ``message_slots`` run, second part: PPS pulses just before and
+       after four message ends on codes that drift, slot order and
+       message length checked. A copy that followed PPS failed it.
+   * - 16
+     - serious
+     - ``hresetn`` just before the core copies the shadows left the core
+       taking a mix of programmed and reset values (in simulation, the
+       reset values), which took effect at the next event though the
+       core was never reset. Message and register writes had the same
+       window.
+     - The core copies into a staging register and holds an access in
+       its request registers until a synchronized copy of the bus reset
+       has stayed high 3 more cycles, and drops it otherwise.
+     - ``apply_reset`` run: ``hresetn`` swept across an apply, with and
+       without a set already pending. It failed the old design from
+       28 ns on.
+   * - 17
+     - moderate
+     - ``core_rst_n`` just before an edge clears the arbiters at once.
+       The address register can latch a mix of two addresses while the
+       chip select and write enable still latch active, and the macro
+       writes an unrelated entry at the next edge. Static timing and
+       zero-delay simulation don't see it.
+     - The chip select and write enable registers of every SRAM are set
+       inactive asynchronously by the core reset. An assertion in each
+       wrapper holds the chip select inactive at every macro edge during
+       reset.
+     - ``core_reset`` run: the reset swept across a message write and a
+       history read, slots read back. The assertion fired on a copy of
+       the old wrappers.
+   * - 18
+     - serious
+     - After a one-cycle ``hresetn`` the first access raised its request
+       while the core was still serving an older one, which never saw the
+       request low. The core's acknowledge completed the new access with
+       the old data, and a write was lost.
+     - The bus side raises a request only once the core shows, through
+       its own synchronizer, that it is idle and has seen the request
+       low.
+     - ``short_bus_reset`` run: reset swept over a message read, then a
+       read, a write and a register read in the first cycle after it. It
+       failed the old design from 50.9 ns on.

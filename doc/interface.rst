@@ -269,7 +269,10 @@ lasts ``PERIODS_PER_SYMBOL`` code periods; m advances when a code
 period ends and the period counter reaches that value (the counter then
 returns to 0). Symbol m carries encoder output g1 of message bit m / 2
 for even m and g2 for odd m. After bit 249 of slot s the next bit is bit
-0 of slot (s + 1) mod 32.
+0 of slot (s + 1) mod 32. PPS chooses only the slot of a start. Later
+pulses never move the slot, so every message has exactly 250 bits and
+follows the last one without a gap, however the steered code drifts
+against PPS.
 
 The encoder is rate 1/2, K = 7, with generators 171 and 133 (octal),
 g1 first. For message bit u and the six previous bits u1 (newest) to
