@@ -55,11 +55,11 @@ The changes:
 * Each SRAM's chip select and write enable registers are set inactive
   asynchronously by the core reset.
 
-The reference model was changed to the new dump rule from the interface
-document alone, before its author read the new RTL, and its self-test
-gained hand-worked cases for periods ending two and one states before an
+The reference model follows the new dump rule, written from the
+interface document and not from the RTL, and its self-test gained
+hand-worked cases for periods ending two and one states before an
 event, epochs with no and two period ends, a start, a stop and a
-restart. 121 of its checks fail on the old model. With both changes
+restart. 122 of its checks fail on the old model. With both changes
 merged all twelve bench runs pass in Verilator (31.6 s of CPU time).
 
 Not run at the RTL stage: gate-level simulation and mutants with the new
