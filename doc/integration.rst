@@ -17,7 +17,11 @@ drop to 25 MHz in the scan modes.
 may be asserted at any time but must be released synchronously to
 ``hclk``, meeting the recovery and removal times in the block's Liberty,
 as AHB-Lite requires. A master may then start a transfer in the first
-cycle after the release.
+cycle after the release. If that transfer needs the core, it waits
+until the core has finished whatever it was serving before the reset.
+Every apply and core access takes 3 ``core_clk`` cycles more than the
+handshake alone, because the core holds what it takes from the bus until
+it has seen ``hresetn`` stay high.
 
 ``core_rst_n`` may be asserted and released at any time. The block
 releases it through its own reset synchronizer, so the core leaves reset
@@ -61,3 +65,15 @@ Scan has 32 chains of at most 400 flops (``scan_in[i]`` to
 ``scan_out[i]``), each within one clock domain, shifted with ``scan_en``
 high and ``test_mode`` high at 25 MHz. ``scan_out`` is 0 while
 ``test_mode`` is 0. The clock gates' test enables follow ``scan_en``.
+
+Views
+=====
+
+``make handoff`` writes the views into ``build/handoff`` from the
+finished layout: the GDS, an abstract LEF, the netlist, and a Liberty
+timing view and a SPEF for each of the slow, typical and fast corners,
+each corner from a session of its own. The SDC is the functional
+mode's, written out flat. The timing views leave out the path exceptions
+that have ``-through`` or ``-to``, so they can be a little tighter than
+the block. Paths through the SRAMs rest on their typical-only Liberty
+and are estimates.
