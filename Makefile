@@ -186,21 +186,34 @@ build/lef/%.lef: $(SRAM_LEF_DIR)/%.lef
 	    echo "$@: $$inputs input pins but $$areas gate areas"; rm -f $@.new; exit 1; fi
 	mv $@.new $@
 
-build/route/inputs.sha256: build/cts/sbas_uplink.def $(ANTENNA_LEFS) FORCE
-	$(call write_stamp,$< $(MACRO_LIBS) $(ANTENNA_LEFS) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(PNR_RUN))
+# run-time cell LEF for routing
+# In the platform's cell LEF, SET_B of the set flops has a port on li1 alone, without the contact that
+# joins it to the pin's met1 strap in the layout. The router reached SET_B there with a contact of its
+# own, which overlapped the cell's and broke ct.1_b 34 times in run 15. The routing and later stages read
+# a copy without such li1-only ports, so those pins are reached on met1.
+ROUTING_CELL_LEF := build/lef/sky130_fd_sc_hd_merged.lef
+
+$(ROUTING_CELL_LEF): $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef scripts/cell_lef_ports.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_lef_ports.py $< $@.new > build/lef/cell_lef_ports.log
+	@cat build/lef/cell_lef_ports.log
+	mv $@.new $@
+
+build/route/inputs.sha256: build/cts/sbas_uplink.def $(ANTENNA_LEFS) $(ROUTING_CELL_LEF) FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF) $(CONSTRAINTS) $(LAYOUT_SCRIPTS) flow/route.tcl,$(PNR_RUN))
 
 build/route/sbas_uplink.def: build/route/inputs.sha256
 	$(call run_stage,route)
 
-build/finish/inputs.sha256: build/route/sbas_uplink.def $(ANTENNA_LEFS) FORCE
-	$(call write_stamp,$< $(MACRO_LIBS) $(ANTENNA_LEFS) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(PNR_RUN))
+build/finish/inputs.sha256: build/route/sbas_uplink.def $(ANTENNA_LEFS) $(ROUTING_CELL_LEF) FORCE
+	$(call write_stamp,$< $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF) $(LAYOUT_SCRIPTS) flow/finish.tcl,$(PNR_RUN))
 
 build/final/sbas_uplink.def: build/finish/inputs.sha256
 	$(call run_stage,finish)
 
 build/final/sbas_uplink.v: build/final/sbas_uplink.def
 
-build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/settings.tcl $(ANTENNA_LEFS)
+build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/settings.tcl $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	MERGE_DEF=$< MERGE_GDS=$@ python3 flow/merge_gds.py > build/finish/merge_gds.log 2>&1 \
 	  || { tail -20 build/finish/merge_gds.log; rm -f $@; exit 1; }
 	@tail -3 build/finish/merge_gds.log
@@ -211,7 +224,7 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff
-handoff: build/final/sbas_uplink.gds $(MACRO_LIBS) $(ANTENNA_LEFS)
+handoff: build/final/sbas_uplink.gds $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	@mkdir -p build/handoff
 	@for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner FLOW_SDC=constraints/func.sdc $(PNR_RUN) flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \

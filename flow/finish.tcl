@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_lef $tech_lef
-read_lef $cell_lef
+read_lef $routing_cell_lef
 foreach lef $antenna_macro_lefs { read_lef $lef }
 read_liberty $slow_lib
 foreach lib $macro_libs { read_liberty $lib }
@@ -23,7 +23,7 @@ write_verilog build/final/$design_top.v
 # The merge runs in KLayout, which takes the same views from this list.
 set channel [open build/finish/gds_inputs.txt w]
 puts $channel "tech $layer_tech"
-foreach lef [concat [list $tech_lef $cell_lef] $antenna_macro_lefs] {
+foreach lef [concat [list $tech_lef $routing_cell_lef] $antenna_macro_lefs] {
     puts $channel "lef [file normalize $lef]"
 }
 foreach gds [concat [list $cell_gds] $macro_gds] {

@@ -14,7 +14,7 @@ file mkdir $out
 # One corner per session, because with several corners loaded the fast view takes the slow
 # clock-to-output times and would hide hold misses at the next level.
 read_lef $tech_lef
-read_lef $cell_lef
+read_lef $routing_cell_lef
 foreach lef $antenna_macro_lefs { read_lef $lef }
 read_liberty [dict get $corner_libs $corner]
 foreach lib $macro_libs { read_liberty $lib }

@@ -3,7 +3,7 @@ source flow/common.tcl
 
 # slow and fast corners
 read_lef $tech_lef
-read_lef $cell_lef
+read_lef $routing_cell_lef
 foreach lef $antenna_macro_lefs { read_lef $lef }
 define_corners slow fast
 read_liberty -corner slow $slow_lib

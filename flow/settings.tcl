@@ -100,6 +100,9 @@ set antenna_ratio_margin 30
 # Run-time copies of the SRAM LEFs with a gate area on every input, so that antenna repair sees the
 # nets into the macros (see the Makefile).
 set antenna_macro_lefs {build/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef build/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef}
+# A run-time copy of the cell LEF without the li1-only ports of SET_B in the set flops (see the Makefile),
+# so that the router reaches those pins on met1.
+set routing_cell_lef build/lef/sky130_fd_sc_hd_merged.lef
 set rcx_rules $platform_dir/rcx_patterns.rules
 # The clock report extracts each corner as sign-off does, from the kit's rules.
 set rc_rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
