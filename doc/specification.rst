@@ -67,6 +67,12 @@ synthesis to come nearest 38,000 cells, and throughput does not depend on
 it. That synthesis gave 40,105 logic cells at 7 correlators and 38,274 at
 5 (runs 1 and 2 in ``runs/``), so ``CORRELATORS`` is 5.
 
+The fixes of the second design review came after the RTL freeze and
+added about 1,600 registers: the correlators' period registers and the
+domain bridge's staging register. Synthesis then gave 40,506 cells
+(run 15). The outline stays as frozen, so the starting utilization rose
+from 47.9% to 52.5%.
+
 Clocks and resets
 =================
 

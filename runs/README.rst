@@ -6,6 +6,8 @@ The RTL is frozen at commit ``2ce42d4`` (``CORRELATORS`` = 5). At the
 freeze 48% starting utilization gives a die of 1,858.86 by 1,436.16 um
 (2,669,620 um2) around a core of 1,838.62 by 1,414.40 um. From run 13 on,
 an RTL change needs a reason from a report, a review or a failing test.
+The second design review gave such reasons after run 14, and the outline
+stayed as frozen (``008-second-review.rst``).
 
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
@@ -159,3 +161,21 @@ router's count, and area includes the clock and repair cells.
      - 0
      - 547,534
      - `007-clean-signoff.rst <007-clean-signoff.rst>`_
+   * - 15
+     - whole sign-off, second review's RTL
+     - +0.073
+     - 0
+     - +0.124
+     - 2,977
+     - 0 (sign-off: 34 ct.1_b)
+     -
+     - `009-review-signoff.rst <009-review-signoff.rst>`_
+   * - 16
+     - whole sign-off, SET_B reached on met1
+     - +0.084 (sign-off +0.475)
+     - 0
+     - +0.124 (sign-off +0.129)
+     - 2,977
+     - 0
+     - 604,029
+     - `009-review-signoff.rst <009-review-signoff.rst>`_
