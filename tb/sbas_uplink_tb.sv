@@ -1236,6 +1236,7 @@ module sbas_uplink_tb;
   // Ionosphere steering from the values read back
   logic [31:0] iono_smoothed;
   logic [31:0] iono_error[2];
+  logic [31:0] iono_steer[4];
 
   function automatic longint saturate18(input logic [31:0] value);
     longint number;
@@ -1274,12 +1275,30 @@ module sbas_uplink_tb;
       read_core(status_base(band) + STEER_CODE, code);
       read_core(status_base(band) + STEER_CARRIER, carrier);
       gain = field18(active_set[(band * 'h80 + IONO_GAIN_CODE) / 4]);
-      check_word($sformatf("STEER_CODE of band %0d from IONO_SMOOTHED", band), code, 32'((smoothed * gain) >>> 8));
+      iono_steer[2 * band] = 32'((smoothed * gain) >>> 8);
+      check_word($sformatf("STEER_CODE of band %0d from IONO_SMOOTHED", band), code, iono_steer[2 * band]);
       gain = field18(active_set[(band * 'h80 + IONO_GAIN_CARRIER) / 4]);
-      check_word($sformatf("STEER_CARRIER of band %0d from IONO_SMOOTHED", band), carrier,
-                 32'(-((smoothed * gain) >>> 8)));
+      iono_steer[2 * band + 1] = 32'(-((smoothed * gain) >>> 8));
+      check_word($sformatf("STEER_CARRIER of band %0d from IONO_SMOOTHED", band), carrier, iono_steer[2 * band + 1]);
+
+      // The modulator words that the steering moves, against the model
+      read_core(status_base(band) + MOD_CODE_WORD, code);
+      read_core(status_base(band) + MOD_CARRIER_WORD, carrier);
     end
   endtask
+
+  // Steering outputs that are non-zero and differ pairwise, so that one written in place of another shows
+  function automatic void check_steering_apart();
+    string names[4] = '{"STEER_CODE_L1", "STEER_CARRIER_L1", "STEER_CODE_L5", "STEER_CARRIER_L5"};
+    for (int first = 0; first < 4; first++) begin
+      if (iono_steer[first] == 32'h0)
+        fail($sformatf("%s is 0, so the gains leave it untested", names[first]));
+      for (int second = first + 1; second < 4; second++)
+        if (iono_steer[first] == iono_steer[second])
+          fail($sformatf("%s and %s both 0x%08h, so the gains leave them untested", names[first], names[second],
+                         iono_steer[first]));
+    end
+  endfunction
 
   // Reads the whole of one message slot and compares it with the bench's copy
   task automatic compare_slot(input int band, input int slot, input int skip_index);
@@ -2098,16 +2117,23 @@ module sbas_uplink_tb;
     write_shadow(CONTROL, ALL_UNITS | LOOP_EN | IONO_EN);
     write_shadow(IONO_CONFIG, 32'd3);
     write_band(1, IONO_SCALE_CODE, 32'h3FF00);
+
+    // Four different gains from here on, so that no steering output can stand in for another. The L5
+    // carrier gain turns positive, which clears its bit 14 after the -64 before, while L1 keeps -64.
     write_band(0, IONO_GAIN_CODE, 32'd300);
+    write_band(1, IONO_GAIN_CODE, 32'd180);
+    write_band(1, IONO_GAIN_CARRIER, 32'd96);
     apply_at_next(start);
     wait_epoch(start);
     check_steering();
+    check_steering_apart();
     if (iono_smoothed !== wrap_difference())
       fail($sformatf("IONO_SMOOTHED 0x%08h at the first update, code difference 0x%08h", iono_smoothed,
                      wrap_difference()));
     for (int epoch = 1; epoch < 3; epoch++) begin
       wait_epoch(start + epoch);
       check_steering();
+      check_steering_apart();
     end
 
     // Carrier phase steps on L5 alone move the L5 carrier error from epoch to epoch, so the carrier
@@ -2116,6 +2142,7 @@ module sbas_uplink_tb;
       relay.phase[1] += 32'h0200_0000 * epoch;
       wait_epoch(start + epoch);
       check_steering();
+      check_steering_apart();
     end
 
     // A restart clears it as well
