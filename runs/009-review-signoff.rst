@@ -85,5 +85,17 @@ router finished clean. The bench time is close to its 40 s budget.
 Five mutants survive: 11, 15 and 112 are the unobservable ones of run 6
 under new numbers, and 14 (bit 14 of the L5 carrier gain in the active
 set) and 113 (the estimator writing L1's carrier steering for every
-later product) are new and reachable from the ports, so the ionosphere
-run needs gains that tell the four steering outputs apart.
+later product) were new and reachable from the ports. With L1 and L5
+carrier gains of -64 each, L1's carrier steering always equalled L5's,
+and the L5 carrier gain's bit 14 was always 1. After run 16 the
+ionosphere run gives the L5 code and carrier gains their own values (180
+and +96) in its second part, checks that the four steering outputs are
+non-zero and pairwise different, and compares the modulator words there
+too. The mutant check on that bench then caught both::
+
+  PASS  mutants      2 of 2 items passed, 1070 s
+        note: survivor 11 (all): rtl/history_store.sv:192: u_history.compare_valid is never reset
+        note: survivor 15 (all): rtl/epoch_timer.sv:90: u_epoch.event_forced_q inverted ...
+        note: survivor 112 (control): rtl/serial_divider.sv:58: u_loop.u_divider.busy stuck at 1 ...
+
+with 28 of 30 and 19 of 20 caught. The twelve runs took 34.95 s.
