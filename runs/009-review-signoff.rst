@@ -99,3 +99,12 @@ too. The mutant check on that bench then caught both::
         note: survivor 112 (control): rtl/serial_divider.sv:58: u_loop.u_divider.busy stuck at 1 ...
 
 with 28 of 30 and 19 of 20 caught. The twelve runs took 34.95 s.
+
+On that bench, ``signoff run --only bench,coverage,mutants,gatesim`` on
+run 16's build (commit ``0356e29``) passed all four checks, gatesim on
+the synthesized and final netlists included::
+
+  PASS  bench        16 of 16 items passed
+  PASS  coverage     3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
