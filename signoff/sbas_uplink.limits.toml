@@ -104,3 +104,8 @@ figure = "uplink_latency_mismatch_cycles"
 value = "bench_uplink_latency_l1_cycles - bench_uplink_latency_l5_cycles"
 min = 0
 max = 0
+
+# outline at the RTL freeze (48% starting utilization: die 1,858.86 x 1,436.16 um)
+[[goal]]
+figure = "die_area_um2"
+max = 2669621

@@ -85,10 +85,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
-
-# outline at RTL freeze
-# The die that 48% starting utilization gave at the freeze (1,858.86 by 1,436.16 um), so that a later
-# change can't grow it unnoticed.
-[[goal]]
-figure = "die_area_um2"
-max = 2669621
