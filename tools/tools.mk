@@ -22,6 +22,8 @@ EQUIV_THREADS := 8
 
 # commands
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+CHECK_THREADS := 4
+CHECK_RUN = laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
 SIM_RUN = poppy sim --threads $(SIM_THREADS)
 SIM_VERILATE = poppy verilate
 EQUIV_RUN = eqcheck
