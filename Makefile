@@ -79,7 +79,6 @@ build/place/sbas_uplink_placed.v: build/place/sbas_uplink_placed.def
 # floorplan and scan targets
 CHECK_DEF ?= build/place/sbas_uplink_placed.def
 CHECK_START_DEF ?= build/taps/sbas_uplink.def
-CHECK_RUN = openroad -no_init -no_splash -exit -threads 4
 
 check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS)
 	@mkdir -p build/check_floorplan

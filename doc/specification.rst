@@ -220,11 +220,18 @@ The six macros take 1.545 mm2. With A mm2 of cells the core area is
 1.545 + A / 0.48 mm2 and the core height is H = sqrt(that / 1.3). For
 example, 0.50 mm2 of cells gives a core of 1,834 by 1,411 um. The first
 placement (run 5) took in 0.506 mm2 of cells and gave a core of 1,838.62
-by 1,414.40 um and a die of 1,858.86 by 1,436.16 um, with the margins
-rounded up to whole sites and rows. The die is
-the core plus a 10 um margin on every side, which carries the routes to
-the pins and port-1 ties on the macros' outer edges, so the macros sit
-flush with the core.
+by 1,414.40 um, which is held since.
+
+The die is what is bought, so the die, not the core, is 1.3 times as wide
+as it is tall. The west and east margins are 10.12 um (10 um rounded up
+to whole sites), which makes the die 1,858.86 um wide and so 1,429.89 um
+tall. The north and south margins share the remaining 15.49 um. The south
+margin is three rows (8.16 um), because the first row must sit on the row
+grid, and the north margin is 7.33 um. Every margin carries the routes to
+the pins and the port-1 ties on the macros' outer edges, so it must be at
+least 7 um, and the macros can sit flush with the core. The die area is
+2,657,965 um2. Until run 16 the die took a 10 um margin on every side
+(1,858.86 by 1,436.16 um, 1.294 to 1), which only the core held to 1.3.
 
 The macros stand in two columns against the west and east core edges,
 each a history SRAM, a message SRAM and a history SRAM from north to

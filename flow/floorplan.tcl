@@ -68,12 +68,20 @@ set core_height $frozen_core_height
 puts [format "frozen core %.2f x %.2f um, starting utilization %.2f%%" $core_width $core_height \
     [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area) + 100.0 * $tap_share}]]
 
-# The margin is rounded up to whole sites and rows, so that the core keeps its size.
+# die
 set margin_x [expr {ceil($die_margin / $site_width - 1e-6) * $site_width}]
-set margin_y [expr {ceil($die_margin / $row_height - 1e-6) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {round($die_width / $die_aspect * 200) / 200.0}]
+set margin_south [expr {ceil(($die_height - $core_height) / 2 / $row_height - 1e-6) * $row_height}]
+set margin_north [expr {$die_height - $core_height - $margin_south}]
+puts [format "die %.2f x %.2f um, aspect %.5f, margins %.2f west and east, %.2f south, %.2f north" \
+    $die_width $die_height [expr {$die_width / $die_height}] $margin_x $margin_south $margin_north]
+if {min($margin_x, $margin_south, $margin_north) < $die_margin_min} {
+    error [format "a die margin is under %.1f um" $die_margin_min]
+}
 initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] \
-    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_south [expr {$margin_x + $core_width}] [expr {$margin_south + $core_height}]]
 source $platform_dir/make_tracks.tcl
 
 set core [$block getCoreArea]

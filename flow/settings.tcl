@@ -34,6 +34,13 @@ set core_aspect 1.3
 set frozen_core_width 1838.62
 set frozen_core_height 1414.40
 set die_margin 10.0
+# The die, which is what is bought, is 1.3 times as wide as it is tall. The west and east margins are
+# die_margin rounded up to whole sites, and the north and south margins share what the die height leaves.
+# The south margin is whole rows, because the floorplan puts the first row on the row grid, and no margin
+# may be under 7 um.
+set die_aspect 1.3
+set die_margin_min 7.0
+set frozen_die_area 2669621
 set history_master sky130_sram_2kbyte_1rw1r_32x512_8
 set message_master sky130_sram_1kbyte_1rw1r_8x1024_8
 # Column height less two channels: three macros and a 10 um gap above and below the column.

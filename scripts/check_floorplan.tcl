@@ -52,12 +52,20 @@ result [expr {abs($aspect - $core_aspect) <= 0.005}] [format "core %.2f x %.2f u
     $core_width $core_height $aspect $core_aspect]
 set margins [list [expr {$core_left - [lindex $die 0]}] [expr {$core_bottom - [lindex $die 1]}] \
     [expr {[lindex $die 2] - $core_right}] [expr {[lindex $die 3] - $core_top}]]
-set margin_ok 1
-foreach margin $margins {
-    if {$margin < $die_margin - 0.001 || $margin > $die_margin + $row_height} { set margin_ok 0 }
-}
-result $margin_ok [format "die margins %s um (target %.1f, rounded up to sites and rows)" \
-    [join [lmap margin $margins {format %.2f $margin}] " "] $die_margin]
+lassign $margins west_margin south_margin east_margin north_margin
+set site_margin [expr {ceil($die_margin / $site_width - 1e-6) * $site_width}]
+set margin_ok [expr {abs($west_margin - $site_margin) < 0.001 && abs($east_margin - $site_margin) < 0.001 &&
+    min($south_margin, $north_margin) >= $die_margin_min - 0.001 && abs($north_margin - $south_margin) <= $row_height + 0.001}]
+result $margin_ok [format "die margins %s um west, south, east, north (%.2f west and east, at least %.1f north and south)" \
+    [join [lmap margin $margins {format %.2f $margin}] " "] $site_margin $die_margin_min]
+set die_width [expr {[lindex $die 2] - [lindex $die 0]}]
+set die_height [expr {[lindex $die 3] - [lindex $die 1]}]
+set die_ratio [expr {$die_width / $die_height}]
+result [expr {abs($die_ratio - $die_aspect) <= 0.0001}] [format "die %.2f x %.2f um, aspect %.5f (target %.1f)" \
+    $die_width $die_height $die_ratio $die_aspect]
+set die_area [expr {$die_width * $die_height}]
+result [expr {$die_area <= $frozen_die_area}] [format "die area %.0f um2 (at most %.0f, the outline at RTL freeze)" \
+    $die_area $frozen_die_area]
 
 # macros
 set history {}

@@ -37,6 +37,13 @@ def widen_rows(text):
     return result, min(count, 1)
 
 
+def old_die(text):
+    # Give the die the old shape, 1,858.86 by 1,436.16 um (aspect 1.294), with the core in place.
+    pattern = re.compile(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", re.M)
+    result, count = pattern.subn(lambda match: f"DIEAREA ( 0 0 ) ( {match.group(1)} 1436160 ) ;", text, count=1)
+    return result, count
+
+
 def thin_cells(text):
     # Drop every second standard cell from the DEF that entered placement.
     lines = text.split("\n")
@@ -54,7 +61,7 @@ def thin_cells(text):
 
 
 CASES = {"rotated_macro": rotate_macro, "moved_pin": move_pin, "filled_channel": fill_channel,
-         "wide_rows": widen_rows}
+         "wide_rows": widen_rows, "old_die": old_die}
 START_CASES = {"thin_start": thin_cells}
 
 

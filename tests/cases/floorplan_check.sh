@@ -29,6 +29,7 @@ expect rotated_macro "$folder/rotated_macro.def" fail "orientation R270"
 expect moved_pin "$folder/moved_pin.def" fail "dl_l1_i\[0\]"
 expect filled_channel "$folder/filled_channel.def" fail "upper west channel holds"
 expect wide_rows "$folder/wide_rows.def" fail "frozen"
+expect old_die "$folder/old_die.def" fail "die 1858.86 x 1436.16 um, aspect 1.29"
 expect thin_start "$placed" fail "starting utilization" "$folder/thin_start.def"
 
 echo "$passed passed, $failed failed"
