@@ -302,6 +302,20 @@ test-reset-check:
 	@grep -qx 'exit 0' $(RESET_BROKEN)/status.txt && { echo "the check passed a broken reset"; exit 1; }; \
 	  grep -q '^ERROR.*ul_l[15]_valid is x' $(RESET_BROKEN)/log.txt && grep -q '^RESET XCHECK FAIL' $(RESET_BROKEN)/log.txt
 
+# timing classes
+# The worst paths of a sign-off run by class, with estimates at the 85 MHz period. The test breaks copies
+# of the run's timing folder and passes only if the script then stops with the expected message.
+SIGNOFF_OUT ?= build/signoff/sbas_uplink
+TIMING_CLASSES_FLAGS ?=
+
+.PHONY: timing-classes test-timing-classes
+
+timing-classes:
+	python3 scripts/timing_classes.py $(SIGNOFF_OUT) $(TIMING_CLASSES_FLAGS)
+
+test-timing-classes:
+	tests/cases/timing_classes_check.sh $(SIGNOFF_OUT) build/tests/timing_classes
+
 # sign-off
 # Builds the routed block, runs the project's own checks on it, then the whole sign-off. Every step
 # runs even when an earlier one fails, and the target fails if any of them did.
