@@ -67,10 +67,14 @@ global_route -start_incremental
 repair_antennas $diode_master -ratio_margin $antenna_ratio_margin
 join_sram_output_cells
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -verbose
 connect_supplies
 check_placement -verbose
 check_antennas -report_file build/route/antenna_global.rpt
+
+# final global route, kept for the congestion report
+write_def build/route/global_route.def
+write_global_route_segments build/route/global_route.segments
 
 # detailed route
 detailed_route -output_drc build/route/drc.rpt -verbose 1
