@@ -249,8 +249,35 @@ clock-report: $(CLOCK_REPORT_DEF) $(MACRO_LIBS)
 	    || tail -5 build/clock_report/$$corner.log; \
 	done; exit $$status
 
+# congestion report
+# The route stage's last global route as the router counted it, against the capacity that the layer
+# adjustments and its own closer tracks on met3 and met4 leave, then counted again on the real tracks,
+# and the same netlist routed anew on the tracks alone.
+CONGESTION_LOG ?= build/route/log.txt
+CONGESTION_DEF ?= build/route/global_route.def
+CONGESTION_SEGMENTS ?= build/route/global_route.segments
+CONGESTION_DIR ?= build/congestion
+
+.PHONY: congestion
+congestion: $(CONGESTION_DEF) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
+	@mkdir -p $(CONGESTION_DIR)
+	@awk '/GRT-0096/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^Total / {keep = 0} END {printf "%s", table}' \
+	  $(CONGESTION_LOG) > $(CONGESTION_DIR)/route_stage.txt
+	@grep -q '^Total ' $(CONGESTION_DIR)/route_stage.txt || { echo "no congestion table in $(CONGESTION_LOG)"; exit 1; }
+	@echo "route stage, last global route, adjusted capacity ($(CONGESTION_LOG)):"; cat $(CONGESTION_DIR)/route_stage.txt
+	@for capacity in tracks reroute; do \
+	  CONGESTION_CAPACITY=$$capacity CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_DEF=$(CONGESTION_DEF) \
+	    CONGESTION_SEGMENTS=$(CONGESTION_SEGMENTS) $(PNR_RUN) scripts/route_congestion.tcl \
+	    > $(CONGESTION_DIR)/$$capacity.log 2>&1 \
+	    || { echo "congestion report, $$capacity: FAIL"; grep -E '^(FAIL|Error|\[ERROR)' $(CONGESTION_DIR)/$$capacity.log; exit 1; }; \
+	  sed -n '/^layout /,$$p' $(CONGESTION_DIR)/$$capacity.log; \
+	  grep -q '^total ' $(CONGESTION_DIR)/$$capacity.log || { echo "congestion report, $$capacity: no total"; exit 1; }; \
+	done
+
+build/route/global_route.def: build/route/sbas_uplink.def
+
 clean-route:
-	rm -rf build/cts build/route build/finish build/final build/lef build/clock_report
+	rm -rf build/cts build/route build/finish build/final build/lef build/clock_report build/congestion
 
 # scan shift and reset checks
 # The scan check shifts a random pattern through every chain of the stitched netlist. The reset check
