@@ -274,6 +274,16 @@ congestion: $(CONGESTION_DEF) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	  grep -q '^total ' $(CONGESTION_DIR)/$$capacity.log || { echo "congestion report, $$capacity: no total"; exit 1; }; \
 	done
 
+# Overflow maps of the route stage's count and of the real tracks, from the two congestion reports
+CONGESTION_ROUTE_REPORT ?= build/route/congestion_repaired.rpt
+CONGESTION_PNG ?= doc/images/congestion.png
+
+.PHONY: congestion-picture
+congestion-picture: congestion
+	CONGESTION_DEF=$(CONGESTION_DEF) PICTURE_PNG=$(CONGESTION_PNG) \
+	  CONGESTION_MAPS="as the route stage counts it=$(CONGESTION_ROUTE_REPORT);on the real tracks=$(CONGESTION_DIR)/tracks.rpt" \
+	  klayout -zz -r scripts/congestion_picture.py
+
 build/route/global_route.def: build/route/sbas_uplink.def
 
 clean-route:
