@@ -123,5 +123,5 @@ for (low, high, colour), layer in zip(bins, bin_layers):
 show(text_layer, 0x000000, 0x000000)
 view.max_hier_levels = 1
 view.zoom_fit()
-view.save_image(os.environ["PICTURE_PNG"], 1200, 520)
+view.save_image(os.environ["PICTURE_PNG"], 600 * len(maps), 520)
 print("wrote " + os.environ["PICTURE_PNG"])
