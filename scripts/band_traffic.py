@@ -200,9 +200,9 @@ print("tracks across the band: met2 %d, met4 %d (grid straps not taken off)"
 print()
 print("%8s %7s %6s %6s %8s %11s %11s %7s" % ("row (um)", "wires", "met2", "met4", "through", "from north",
                                              "from south", "inside"))
-step = 6.9
-row = (int(band_low / step) + 1) * step
-while row < band_high:
+step = 8 * 6.9
+rows = [cut + index * step for index in range(-10, 11) if band_low < cut + index * step < band_high]
+for row in rows:
     kinds = collections.Counter()
     layers = collections.Counter()
     for name in uprights:
@@ -216,7 +216,6 @@ while row < band_high:
         layers.update(found)
     print("%8.1f %7d %6d %6d %8d %11d %11d %7d" % (row, sum(kinds.values()), layers["met2"], layers["met4"],
                                                   kinds["through"], kinds["north"], kinds["south"], kinds["inside"]))
-    row += 8 * step
 
 print()
 print("row %.1f um, x %.1f to %.1f um, by the registers and ports that start and end each net" % (cut, span_low, span_high))
