@@ -3,6 +3,9 @@ source flow/common.tcl
 read_checkpoint taps
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+# The placer makes room for wires only where it knows the signal layers. Without them it packed the
+# loop processor as densely as any logic, and global routing overflowed the real tracks there.
+set_routing_layers -signal $signal_layer_range
 
 # first pass
 # Wire length only, to give the scan chains a location to follow.
