@@ -250,9 +250,8 @@ clock-report: $(CLOCK_REPORT_DEF) $(MACRO_LIBS)
 	done; exit $$status
 
 # congestion report
-# The route stage's last global route as the router counted it, against the capacity that the layer
-# adjustments and its own closer tracks on met3 and met4 leave, then counted again on the real tracks,
-# and the same netlist routed anew on the tracks alone.
+# The route stage's last global route as the router counted it, against the adjusted capacity, and the
+# same routes counted again on the real tracks.
 CONGESTION_LOG ?= build/route/log.txt
 CONGESTION_DEF ?= build/route/global_route.def
 CONGESTION_SEGMENTS ?= build/route/global_route.segments
@@ -265,14 +264,11 @@ congestion: $(CONGESTION_DEF) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	  $(CONGESTION_LOG) > $(CONGESTION_DIR)/route_stage.txt
 	@grep -q '^Total ' $(CONGESTION_DIR)/route_stage.txt || { echo "no congestion table in $(CONGESTION_LOG)"; exit 1; }
 	@echo "route stage, last global route, adjusted capacity ($(CONGESTION_LOG)):"; cat $(CONGESTION_DIR)/route_stage.txt
-	@for capacity in tracks reroute; do \
-	  CONGESTION_CAPACITY=$$capacity CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_DEF=$(CONGESTION_DEF) \
-	    CONGESTION_SEGMENTS=$(CONGESTION_SEGMENTS) $(PNR_RUN) scripts/route_congestion.tcl \
-	    > $(CONGESTION_DIR)/$$capacity.log 2>&1 \
-	    || { echo "congestion report, $$capacity: FAIL"; grep -E '^(FAIL|Error|\[ERROR)' $(CONGESTION_DIR)/$$capacity.log; exit 1; }; \
-	  sed -n '/^layout /,$$p' $(CONGESTION_DIR)/$$capacity.log; \
-	  grep -q '^total ' $(CONGESTION_DIR)/$$capacity.log || { echo "congestion report, $$capacity: no total"; exit 1; }; \
-	done
+	@CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_SEGMENTS=$(CONGESTION_SEGMENTS) \
+	  $(PNR_RUN) scripts/route_congestion.tcl > $(CONGESTION_DIR)/tracks.log 2>&1 \
+	  || { echo "congestion report: FAIL"; grep -E '^(FAIL|Error|\[ERROR)' $(CONGESTION_DIR)/tracks.log; exit 1; }
+	@sed -n '/^layout /,$$p' $(CONGESTION_DIR)/tracks.log
+	@grep -q '^total ' $(CONGESTION_DIR)/tracks.log || { echo "congestion report: no total in $(CONGESTION_DIR)/tracks.log"; exit 1; }
 
 # Overflow maps of the route stage's count and of the real tracks, from the two congestion reports
 CONGESTION_ROUTE_REPORT ?= build/route/congestion_repaired.rpt

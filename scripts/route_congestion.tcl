@@ -1,18 +1,13 @@
 # Overflow of the route stage's last global route per layer, on the real tracks
 
 source flow/settings.tcl
-foreach name {CONGESTION_CAPACITY CONGESTION_DIR CONGESTION_DEF CONGESTION_SEGMENTS} {
+foreach name {CONGESTION_DIR CONGESTION_DEF CONGESTION_SEGMENTS} {
     if {![info exists ::env($name)]} {
         puts "FAIL: $name is not set"
         exit 1
     }
 }
-set capacity $::env(CONGESTION_CAPACITY)
 set folder $::env(CONGESTION_DIR)
-if {$capacity ni {tracks reroute}} {
-    puts "FAIL: capacity '$capacity' is neither tracks nor reroute"
-    exit 1
-}
 set def_file $::env(CONGESTION_DEF)
 set segment_file $::env(CONGESTION_SEGMENTS)
 foreach file [list $def_file $segment_file] {
@@ -30,23 +25,16 @@ read_def $def_file
 set_routing_layers -signal $signal_layer_range
 
 # routes
-# No layer adjustment is set, so every track counts. The route stage's own routes are read back and
+# No layer adjustment is set, so every track counts. The route stage's routes are read back and
 # counted as they are, because an incremental session without edits and without congestion rounds
-# reroutes nothing. The reroute case is a new route of the same netlist that keeps to the tracks,
-# without timing, to see whether the placement fits them at all.
-if {$capacity eq "reroute"} {
-    global_route -keep_to_tracks -allow_congestion -congestion_report_file $folder/$capacity.rpt
-    set routes "new global route, tracks only, no adjustments"
-} else {
-    read_global_route_segments $segment_file
-    global_route -start_incremental
-    global_route -end_incremental -congestion_iterations 0 -congestion_report_file $folder/$capacity.rpt
-    set routes "routes of $segment_file"
-}
+# reroutes nothing.
+read_global_route_segments $segment_file
+global_route -start_incremental
+global_route -end_incremental -congestion_iterations 0 -congestion_report_file $folder/tracks.rpt
 
 # overflow by layer
-# The router leaves the capacity and usage of every gcell edge in the gcell grid. Blocked tracks and
-# the share that an adjustment holds back count as usage there, so only their difference means much.
+# The router leaves the capacity and usage of every gcell edge in the gcell grid. Blocked tracks count
+# as usage there, so only the difference of the two means much.
 set block [ord::get_db_block]
 set grid [$block getGCellGrid]
 if {$grid eq "NULL"} {
@@ -56,9 +44,9 @@ if {$grid eq "NULL"} {
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
 
-set table [open $folder/$capacity.tsv w]
+set table [open $folder/tracks.tsv w]
 puts $table "layer\tdirection\toverflow\tedges"
-puts "layout $def_file, $routes, capacity: $capacity"
+puts "layout $def_file, routes of $segment_file, real tracks"
 puts [format "%-6s %-10s %9s %7s" layer direction overflow edges]
 set total_overflow 0
 set total_edges 0
