@@ -33,7 +33,7 @@ for path in lefs:
             continue
         if words[0] == "MACRO":
             master = words[1]
-            outputs[master]
+            outputs.setdefault(master, set())
         elif words[0] == "SIZE" and master:
             sizes[master] = (float(words[1]), float(words[3]))
         elif words[0] == "PIN" and master:
