@@ -21,7 +21,11 @@ constraints, which leave ``scan_en`` and ``test_mode`` free, and hold is
 at the fast corner (ff, -40 C, 1.95 V). Sign-off's ``func`` figures
 follow in brackets where it was run. Overflow is in routing tracks over
 the adjusted capacity after the last global route, DRC is the detailed
-router's count, and area includes the clock and repair cells.
+router's count, and area includes the clock and repair cells. From run
+16 on, the overflow on the real tracks follows in brackets. For runs 15
+and 16 a progress line of the router's first global route (2,977) had
+been taken for the result. Run 16's last global route is re-measured in
+the record of run 17.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +179,16 @@ router's count, and area includes the clock and repair cells.
      - +0.084 (sign-off +0.475)
      - 0
      - +0.124 (sign-off +0.129)
-     - 2,977
+     - 2,568 (5,494)
      - 0
      - 604,029
      - `009-review-signoff.rst <009-review-signoff.rst>`_
+   * - 17
+     - detailed routing, signal layers given to global placement
+     - -0.201 on the flow's ``scan_en`` bound, core clock +1.22 (sign-off +1.115)
+     - -115.1
+     - +0.133 (sign-off +0.136)
+     - 1,632 (0)
+     - 0
+     -
+     - `010-congestion.rst <010-congestion.rst>`_
