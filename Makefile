@@ -248,8 +248,41 @@ clock-report: $(CLOCK_REPORT_DEF) $(MACRO_LIBS)
 	    || tail -5 build/clock_report/$$corner.log; \
 	done; exit $$status
 
+# congestion report
+# The route stage's last global route as the router counted it, against the adjusted capacity, and the
+# same routes counted again on the real tracks.
+CONGESTION_LOG ?= build/route/log.txt
+CONGESTION_DEF ?= build/route/global_route.def
+CONGESTION_SEGMENTS ?= build/route/global_route.segments
+CONGESTION_DIR ?= build/congestion
+
+.PHONY: congestion
+congestion: $(CONGESTION_DEF) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
+	@mkdir -p $(CONGESTION_DIR)
+	@awk '/GRT-0096/ {table = ""; keep = 1} keep {table = table $$0 "\n"} /^Total / {keep = 0} END {printf "%s", table}' \
+	  $(CONGESTION_LOG) > $(CONGESTION_DIR)/route_stage.txt
+	@grep -q '^Total ' $(CONGESTION_DIR)/route_stage.txt || { echo "no congestion table in $(CONGESTION_LOG)"; exit 1; }
+	@echo "route stage, last global route, adjusted capacity ($(CONGESTION_LOG)):"; cat $(CONGESTION_DIR)/route_stage.txt
+	@CONGESTION_DIR=$(CONGESTION_DIR) CONGESTION_DEF=$(CONGESTION_DEF) CONGESTION_SEGMENTS=$(CONGESTION_SEGMENTS) \
+	  $(PNR_RUN) scripts/route_congestion.tcl > $(CONGESTION_DIR)/tracks.log 2>&1 \
+	  || { echo "congestion report: FAIL"; grep -E '^(FAIL|Error|\[ERROR)' $(CONGESTION_DIR)/tracks.log; exit 1; }
+	@sed -n '/^layout /,$$p' $(CONGESTION_DIR)/tracks.log
+	@grep -q '^total ' $(CONGESTION_DIR)/tracks.log || { echo "congestion report: no total in $(CONGESTION_DIR)/tracks.log"; exit 1; }
+
+# Overflow maps of the route stage's count and of the real tracks, from the two congestion reports
+CONGESTION_ROUTE_REPORT ?= build/route/congestion_repaired.rpt
+CONGESTION_PNG ?= doc/images/congestion.png
+
+.PHONY: congestion-picture
+congestion-picture: congestion
+	CONGESTION_DEF=$(CONGESTION_DEF) PICTURE_PNG=$(CONGESTION_PNG) \
+	  CONGESTION_MAPS="as the route stage counts it=$(CONGESTION_ROUTE_REPORT);on the real tracks=$(CONGESTION_DIR)/tracks.rpt" \
+	  klayout -zz -r scripts/congestion_picture.py
+
+build/route/global_route.def: build/route/sbas_uplink.def
+
 clean-route:
-	rm -rf build/cts build/route build/finish build/final build/lef build/clock_report
+	rm -rf build/cts build/route build/finish build/final build/lef build/clock_report build/congestion
 
 # scan shift and reset checks
 # The scan check shifts a random pattern through every chain of the stitched netlist. The reset check
