@@ -62,11 +62,12 @@ capacity, with real tracks to spare, while met4 is over its real tracks
 by 4,845. Detailed routing made that legal by putting 40.1% of all wire
 off the tracks. The picture shows where:
 
-.. image:: ../doc/images/congestion.png
+.. image:: ../doc/images/congestion_run16.png
    :width: 700
    :alt: overflow maps of run 16, as counted and on the real tracks
 
-It was drawn from run 16's layout by ``make congestion-picture``.
+It was drawn from run 16's layout by ``make congestion-picture`` (kept as
+``congestion_run16.png``; ``congestion.png`` is the frozen base's).
 
 The middle band
 ===============

@@ -29,6 +29,7 @@ set_routing_layers -signal $signal_layer_range
 # counted as they are, because an incremental session without edits and without congestion rounds
 # reroutes nothing.
 read_global_route_segments $segment_file
+file delete -force $folder/tracks.rpt
 global_route -start_incremental
 global_route -end_incremental -congestion_iterations 0 -congestion_report_file $folder/tracks.rpt
 
@@ -76,3 +77,12 @@ for {set level $first} {$level <= $last} {incr level} {
 }
 close $table
 puts [format "%-6s %-10s %9g %7d" total "" $total_overflow $total_edges]
+
+# The router writes no report where nothing overflows, so an empty one stands for it.
+if {![file exists $folder/tracks.rpt]} {
+    if {$total_overflow > 0} {
+        puts "FAIL: $total_overflow tracks over but no report in $folder/tracks.rpt"
+        exit 1
+    }
+    close [open $folder/tracks.rpt w]
+}
