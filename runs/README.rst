@@ -3,11 +3,18 @@ Runs
 ====
 
 The RTL is frozen at commit ``2ce42d4`` (``CORRELATORS`` = 5). At the
-freeze 48% starting utilization gives a die of 1,858.86 by 1,436.16 um
-(2,669,620 um2) around a core of 1,838.62 by 1,414.40 um. From run 13 on,
-an RTL change needs a reason from a report, a review or a failing test.
-The second design review gave such reasons after run 14, and the outline
-stayed as frozen (``008-second-review.rst``).
+freeze 48% starting utilization gives a core of 1,838.62 by 1,414.40 um,
+which is held since. From run 13 on, an RTL change needs a reason from a
+report, a review or a failing test. The second design review gave such
+reasons after run 14, and the outline stayed as frozen
+(``008-second-review.rst``). From run 18 the die is 1.3 to 1 around that
+core (1,858.86 by 1,429.89 um, 2,657,965 um2), under the 2,669,620 um2
+of the die at the freeze.
+
+The netlist and the routed database are frozen at commit ``5d6b773``
+(run 18, ``011-netlist-freeze.rst``): 40,500 synthesized cells, 50,391
+placed cells without fill, decap and taps, and 604,986 um2 of cell area.
+The 85 MHz ECO starts from that database.
 
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
@@ -192,3 +199,13 @@ the record of run 17.
      - 0
      -
      - `010-congestion.rst <010-congestion.rst>`_
+   * - 18
+     - whole sign-off from a clean checkout, die 1.3 to 1; netlist and
+       database freeze
+     - -0.319 on the flow's ``scan_en`` bound (sign-off +0.531)
+     - -264.0
+     - +0.138 (sign-off +0.136)
+     - 621 (0)
+     - 0
+     - 604,986
+     - `011-netlist-freeze.rst <011-netlist-freeze.rst>`_

@@ -3,17 +3,17 @@ sbas_uplink,bench_loop_cycles,523
 sbas_uplink,bench_uplink_latency_l1_cycles,11
 sbas_uplink,bench_uplink_latency_l5_cycles,11
 sbas_uplink,bench_uplink_samples_per_cycle,1
-sbas_uplink,cell_area_um2,604029
+sbas_uplink,cell_area_um2,604986
 sbas_uplink,core_area_um2,2.60054e+06
-sbas_uplink,die_area_um2,2.66962e+06
+sbas_uplink,die_area_um2,2.65797e+06
 sbas_uplink,excepted_endpoints,6558
 sbas_uplink,exceptions,12
-sbas_uplink,hold_slack_ns,0.129432
+sbas_uplink,hold_slack_ns,0.136349
 sbas_uplink,max_delays_ns,10
 sbas_uplink,period_ns,12.218
-sbas_uplink,power_mw,66.188
-sbas_uplink,setup_slack_ns,0.47546
+sbas_uplink,power_mw,64.4952
+sbas_uplink,setup_slack_ns,0.530748
 sbas_uplink,synth_cells,40500
 sbas_uplink,timed_endpoints,93818
 sbas_uplink,uplink_latency_mismatch_cycles,0
-sbas_uplink,wire_length_um,2.83227e+06
+sbas_uplink,wire_length_um,2.71584e+06
