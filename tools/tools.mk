@@ -25,6 +25,10 @@ PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 SIM_RUN = poppy sim --threads $(SIM_THREADS)
 SIM_VERILATE = poppy verilate
 EQUIV_RUN = eqcheck
+# ECO hold repair
+# laypnr's repair_timing -hold also pads ends that already meet the hold margin unless it is given
+# -hold_missed_only. On the 85 MHz ECO's base at 0.15 ns that took 3,239 buffers for 114 ends, against 113.
+ECO_HOLD_OPTIONS := -hold_missed_only
 SYNTH_RUN = SYNTH_DESIGN=build/synth/design.tcl SYNTH_SDC=$(FLOW_SDC) SYNTH_DIR=build/synth \
             SYNTH_THREADS=$(SYNTH_THREADS) CORRELATORS=$(CORRELATORS) gatesyn tools/synth.tcl
 
