@@ -322,3 +322,4 @@ signoff: finish
 	  || { echo "floorplan check: FAIL"; status=1; }; \
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+include flow/eco85.mk
