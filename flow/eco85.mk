@@ -17,9 +17,10 @@ ECO85_SIGNOFF := signoff/sbas_uplink_eco85.toml
 ECO85_SIGNOFF_INPUTS := $(ECO85_SIGNOFF) signoff/sbas_uplink.limits.toml signoff/sbas_uplink.power.toml \
                         $(ECO85_CONSTRAINTS) $(ANTENNA_LEFS)
 ECO85_SIGNOFF_THREADS := 4
-# The base is the frozen start itself, so round 0 leaves out what compares with it.
+# The base is the frozen start itself, so round 0 leaves out what compares with it. The goals of the
+# locked limits need the bench's figures, so a round runs the bench too.
 ECO85_CHECKS_round0 := parasitics,slack,electrical,clocks
-$(foreach round,$(ECO85_ROUNDS),$(eval ECO85_CHECKS_round$(round) := parasitics,slack,electrical,clocks,routing,antenna,frozen,goals,placement))
+$(foreach round,$(ECO85_ROUNDS),$(eval ECO85_CHECKS_round$(round) := parasitics,slack,electrical,clocks,routing,antenna,frozen,placement,bench,goals))
 
 .PHONY: eco85 eco85-check eco85-reroute-check eco85-frozen-check test-eco85-frozen-check
 

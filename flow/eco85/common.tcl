@@ -78,7 +78,7 @@ proc eco_def_inventory {def} {
         if {[string match "END COMPONENTS*" $line]} break
         if {![regexp {^\s*- (\S+) (\S+)} $line -> name master_name]} {
             if {[regexp {^\s*\+ (PLACED|FIXED|FIRM|COVER)} $line]} {
-                error "$def: component $name continues on another line, which is not read"
+                error "$def: a component's place stands on a line of its own, which is not read"
             }
             continue
         }
@@ -318,14 +318,16 @@ proc eco_changed_nets {start start_pins} {
 
 # Removes the wires of the changed nets, so that the router wires them anew. Returns their count.
 proc eco_remove_changed_wires {start start_pins} {
+    set nets [eco_changed_nets $start $start_pins]
     set count 0
-    foreach net [eco_changed_nets $start $start_pins] {
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
             incr count
         }
     }
+    puts "nets whose pins changed or moved: [llength $nets], wires removed: $count"
     return $count
 }
 

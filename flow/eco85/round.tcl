@@ -76,8 +76,7 @@ eco_legalize $start
 eco_check_budgets $base $eco_out/budget_placed.tsv
 
 # wires of changed nets
-set destroyed [eco_remove_changed_wires $start $start_pins]
-puts "wires removed from nets whose pins changed or moved: $destroyed"
+eco_remove_changed_wires $start $start_pins
 global_route -end_incremental
 
 # detailed route and antennas
