@@ -179,3 +179,22 @@ router's count, and area includes the clock and repair cells.
      - 0
      - 604,029
      - `009-review-signoff.rst <009-review-signoff.rst>`_
+   * - ECO 0
+     - the base at 11.764 ns, sign-off of timing only
+     - (sign-off +0.021)
+     - 0
+     - (sign-off +0.129)
+     -
+     - 0
+     - 604,029
+     - `010-eco85.rst <010-eco85.rst>`_
+   * - ECO 1
+     - first ECO round at 11.764 ns, timed on the round's extraction
+       as sign-off extracts
+     - +0.091 on the flow's ``scan_en`` bound (sign-off +0.134)
+     - 0
+     - +0.150 (sign-off +0.150)
+     -
+     - 0
+     - 604,471
+     - `010-eco85.rst <010-eco85.rst>`_
