@@ -209,3 +209,22 @@ the record of run 17.
      - 0
      - 604,986
      - `011-netlist-freeze.rst <011-netlist-freeze.rst>`_
+   * - trial 0
+     - run 16's database at 11.764 ns, sign-off of timing only
+     - (sign-off +0.021)
+     - 0
+     - (sign-off +0.129)
+     -
+     - 0
+     - 604,029
+     - `012-eco85-trial.rst <012-eco85-trial.rst>`_
+   * - trial 1
+     - an ECO round on run 16's database at 11.764 ns, timed on the
+       round's extraction as sign-off extracts
+     - +0.091 on the flow's ``scan_en`` bound (sign-off +0.134)
+     - 0
+     - +0.150 (sign-off +0.150)
+     -
+     - 0
+     - 604,471
+     - `012-eco85-trial.rst <012-eco85-trial.rst>`_
