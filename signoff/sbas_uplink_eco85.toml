@@ -100,10 +100,9 @@ layers = ["met5", "via4"]
 reason = "the 85 MHz revision is a timing ECO on the routed base: cells may be resized, added or moved, and nothing else changes"
 
 # change order
-# The base has 49,929 placed instances without fill, decap and taps (49,923 standard cells and 6 SRAMs),
-# and 4% of them is 1,997. Its cell area is 604,029.312 um2, and 1.02 times that is 616,109.898 um2.
-# Both are figures of the base build that the ECO was first run on, the cell area as sign-off's
-# placement check gives it.
+# The frozen base (run 18) has 50,391 placed cells without fill, decap and taps (sign-off's placed_cells:
+# 50,265 standard cells and 126 antenna diodes), and 4% of them is 2,015. Its cell area is 604,986.48 um2,
+# and 1.02 times that is 617,086.21 um2.
 [[goal]]
 figure = "period_ns"
 max = 11.764
@@ -111,8 +110,8 @@ max = 11.764
 [[goal]]
 figure = "eco_cell_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 1997
+max = 2015
 
 [[goal]]
 figure = "cell_area_um2"
-max = 616109.89
+max = 617086.21
