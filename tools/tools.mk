@@ -24,6 +24,10 @@ EQUIV_THREADS := 8
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 CHECK_THREADS := 4
 CHECK_RUN = laypnr -no_init -no_splash -exit -threads $(CHECK_THREADS)
+# An ECO round is judged on extracted wires in OpenROAD. laypnr's extract_parasitics, given the same
+# rules and via resistances, read the first 85 MHz round 0.161 ns worse at the slow corner (-0.025
+# against +0.136 ns) than OpenROAD, whose figure matched sign-off's on the trial rounds.
+TIMING_RUN = openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 SIM_RUN = poppy sim --threads $(SIM_THREADS)
 SIM_VERILATE = poppy verilate
 EQUIV_RUN = eqcheck
