@@ -218,21 +218,40 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each corner's timing view and extraction come from a session of their own. The SDC is the functional
-# mode's, written out flat with the clocks propagated.
+# Each revision gets its own folder. Each corner's timing view and extraction come from a session of
+# their own, and each mode's SDC is written out flat with the clocks propagated. The Liberty views are
+# written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture
+HANDOFF_REVISIONS := base eco85
+HANDOFF_FOLDER_base := build/final
+HANDOFF_SDC_base := constraints
+HANDOFF_FOLDER_eco85 = build/eco85/$(ECO85_LAST)
+HANDOFF_SDC_eco85 := constraints/eco85
 
-.PHONY: handoff
-handoff: build/final/sbas_uplink.gds $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
-	@mkdir -p build/handoff
+.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+
+handoff-base: build/final/sbas_uplink.gds
+handoff-eco85: eco85
+
+$(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
+	@rm -rf build/handoff/$* && mkdir -p build/handoff/$*
 	@for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner FLOW_SDC=constraints/func.sdc $(PNR_RUN) flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
-	    || { echo "hand-off views at $$corner: FAIL"; tail -5 build/handoff/$$corner.log; exit 1; }; \
-	  test -s build/handoff/sbas_uplink_$$corner.lib -a -s build/handoff/sbas_uplink_$$corner.spef || exit 1; \
+	  HANDOFF_DEF=$(HANDOFF_FOLDER_$*)/sbas_uplink.def HANDOFF_OUT=build/handoff/$* HANDOFF_CORNER=$$corner \
+	    FLOW_SDC=$(HANDOFF_SDC_$*)/func.sdc $(PNR_RUN) flow/handoff.tcl > build/handoff/$*/$$corner.log 2>&1 \
+	    || { echo "$* views at $$corner: FAIL"; tail -5 build/handoff/$*/$$corner.log; exit 1; }; \
+	  test -s build/handoff/$*/sbas_uplink_$$corner.lib -a -s build/handoff/$*/sbas_uplink_$$corner.spef || exit 1; \
 	done
-	cp build/final/sbas_uplink.gds build/final/sbas_uplink.v build/handoff/
-	@test -s build/handoff/sbas_uplink.lef -a -s build/handoff/sbas_uplink.sdc
-	@ls build/handoff
+	@for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_DEF=$(HANDOFF_FOLDER_$*)/sbas_uplink.def HANDOFF_OUT=build/handoff/$* HANDOFF_CORNER=slow HANDOFF_MODE=$$mode \
+	    FLOW_SDC=$(HANDOFF_SDC_$*)/$$mode.sdc $(PNR_RUN) flow/handoff.tcl > build/handoff/$*/$$mode.log 2>&1 \
+	    || { echo "$* constraints of $$mode: FAIL"; tail -5 build/handoff/$*/$$mode.log; exit 1; }; \
+	  test -s build/handoff/$*/sbas_uplink_$$mode.sdc || exit 1; \
+	done
+	cp $(HANDOFF_FOLDER_$*)/sbas_uplink.def $(HANDOFF_FOLDER_$*)/sbas_uplink.gds $(HANDOFF_FOLDER_$*)/sbas_uplink.v build/handoff/$*/
+	@test -s build/handoff/$*/sbas_uplink.lef
+	@ls build/handoff/$*
 
 # clock report
 CLOCK_REPORT_DEF ?= build/cts/sbas_uplink.def
@@ -349,23 +368,33 @@ test-timing-classes:
 	tests/cases/timing_classes_check.sh $(SIGNOFF_OUT) build/tests/timing_classes
 
 # sign-off
-# Builds the routed block, runs the project's own checks on it, then the whole sign-off. Every step
-# runs even when an earlier one fails, and the target fails if any of them did.
+# Builds both revisions, the 81.84 MHz base and the 85 MHz ECO, runs the project's own checks on each
+# final netlist and layout, then the whole sign-off of each configuration. Every step runs even when an
+# earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_THREADS := 8
 SIGNOFF_FLAGS ?=
 
+define own_checks
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(2)/sbas_uplink.v > build/signoff_steps/$(1)_scan.log 2>&1 \
+	  || { echo "$(1) scan shift check: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory reset-check RESET_DESIGN=$(2)/sbas_uplink.v > build/signoff_steps/$(1)_reset.log 2>&1 \
+	  || { echo "$(1) reset check: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=$(2)/sbas_uplink.def > build/signoff_steps/$(1)_clock.log 2>&1 \
+	  || { echo "$(1) clock report: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(2)/sbas_uplink.def > build/signoff_steps/$(1)_floorplan.log 2>&1 \
+	  || { echo "$(1) floorplan check: FAIL"; status=1; };
+endef
+
 .PHONY: signoff
-signoff: finish
+signoff: finish eco85
 	@mkdir -p build/signoff_steps
 	@status=0; \
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/final/sbas_uplink.v > build/signoff_steps/scan.log 2>&1 \
-	  || { echo "scan shift check: FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory reset-check RESET_DESIGN=build/final/sbas_uplink.v > build/signoff_steps/reset.log 2>&1 \
-	  || { echo "reset check: FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=build/final/sbas_uplink.def > build/signoff_steps/clock.log 2>&1 \
-	  || { echo "clock report: FAIL"; status=1; }; \
-	$(MAKE) --no-print-directory check-floorplan > build/signoff_steps/floorplan.log 2>&1 \
-	  || { echo "floorplan check: FAIL"; status=1; }; \
+	$(call own_checks,base,build/final) \
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call own_checks,eco85,build/eco85/$(ECO85_LAST)) \
+	$(MAKE) --no-print-directory eco85-frozen-check > build/signoff_steps/eco85_frozen.log 2>&1 \
+	  || { echo "eco85 macro and grid check: FAIL"; status=1; }; \
+	signoff run signoff/sbas_uplink_eco85.toml -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
 include flow/eco85.mk

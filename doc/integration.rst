@@ -2,15 +2,44 @@
 Integration notes
 =================
 
-``sbas_uplink`` is delivered as a hard block with its GDS, LEF, Liberty
-views, netlist, SPEF and constraints by mode. This page lists what the
-chip around it must provide.
+``sbas_uplink`` is delivered as a hard block in two revisions, each with
+its routed database, GDS, LEF, Liberty views, netlist, SPEF and
+constraints by mode. This page lists what the chip around it must
+provide.
+
+Revisions
+=========
+
+Both revisions have the same RTL, outline, pins, macros, power grid and
+clock tree. The 85 MHz revision is the 81.84 MHz one after timing ECO
+rounds, which resized, added and moved a few hundred cells and rerouted
+their nets. Its Liberty views and SPEF therefore differ, and its
+constraints differ only in the core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - Views (``make handoff``)
+     - Constraints
+   * - base
+     - 81.84 MHz, 12.218 ns
+     - ``build/handoff/base/``
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
+   * - ECO
+     - 85.0 MHz, 11.764 ns
+     - ``build/handoff/eco85/``
+     - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
+
+A chip must use the views and constraints of the revision it places.
+The 85 MHz views also meet 81.84 MHz, but not the other way round.
 
 Clocks and resets
 =================
 
 ``core_clk`` runs at 81.84 MHz in the base revision and 85.0 MHz in the
-ECO revision. ``hclk`` runs at 50 MHz and is asynchronous to it. Both
+ECO revision, with 0.367 ns of setup uncertainty in both. ``hclk`` runs at 50 MHz and is asynchronous to it. Both
 drop to 25 MHz in the scan modes.
 
 ``hresetn`` is used directly by the bus logic, with no synchronizer. It
@@ -42,18 +71,23 @@ Samples and strobes
 ===================
 
 The downlink samples must arrive within 40% of the core period after
-``core_clk`` at the block's pins, and the epoch and PPS strobes within
-55%. The uplink samples leave the block's port registers 45% of the
-period before the next edge. These budgets hold in every mode. Every
+``core_clk`` at the block's pins (4.887 ns in the base, 4.706 ns in the
+ECO revision), and the epoch and PPS strobes within 55% (6.720 and
+6.470 ns). The uplink samples leave the block's port registers 45% of the
+period before the next edge (5.498 and 5.294 ns). These budgets hold in every mode. Every
 input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
 output to carry 20 fF.
 
 Power
 =====
 
-The block's supply pins are its met5 straps (``vccd1`` and ``vssd1``).
-The chip's grid must feed them at their west and east ends, which are
-the only sources used in the block's IR-drop analysis. The static drop
+The block's supply pins are its met5 straps (``vccd1`` and ``vssd1``),
+23 of each, 61.2 um apart from y = 58.76 um (``vccd1``) and y =
+28.16 um (``vssd1``). The chip's grid must feed them at their west and
+east ends (x = 0 and x = 1,858.86 um), which are the only sources used
+in the block's IR-drop analysis. ``signoff/sbas_uplink.power.toml``
+lists every feed point and is written by ``scripts/power_sources.py``
+from the power grid stage. The grid is the same in both revisions. The static drop
 inside the block is held to 3% of the supply, so the chip's own grid
 must keep its share of the drop outside that. Each SRAM is taken as
 3 mW.
@@ -69,11 +103,18 @@ high and ``test_mode`` high at 25 MHz. ``scan_out`` is 0 while
 Views
 =====
 
-``make handoff`` writes the views into ``build/handoff`` from the
-finished layout: the GDS, an abstract LEF, the netlist, and a Liberty
-timing view and a SPEF for each of the slow, typical and fast corners,
-each corner from a session of its own. The SDC is the functional
-mode's, written out flat. The timing views leave out the path exceptions
-that have ``-through`` or ``-to``, so they can be a little tighter than
-the block. Paths through the SRAMs rest on their typical-only Liberty
-and are estimates.
+``make handoff`` writes the views of each revision into its own folder
+under ``build/handoff``: the routed DEF, the GDS, an abstract LEF, the
+netlist, a Liberty timing view and a SPEF for each of the slow, typical
+and fast corners, and the SDC of each mode (``func``, ``shift`` and
+``capture``) written out flat with propagated clocks. Each corner's view
+and extraction come from a session of their own, because with several
+corners loaded the fast view would take the slow clock-to-output times
+and hide hold misses at the chip level.
+
+The Liberty views are written from the functional mode. They leave out
+the path exceptions that have ``-through`` or ``-to``, so they can be a
+little tighter than the block. The hold figures at the block's inputs
+and outputs are those of the fast corner view alone. Every path through
+an SRAM rests on the macros' typical-only Liberty with a 10% derate, so
+its figures are estimates in both revisions.

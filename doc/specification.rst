@@ -185,6 +185,31 @@ The 85 MHz ECO shortens the period by 0.454 ns. The base flow therefore
 repairs setup to a margin of 0.46 ns wherever that costs no routing
 overflow.
 
+ECO margins
+===========
+
+The 85 MHz revision comes from timing ECO rounds on the frozen routed
+database. Its constraints differ from the base's only in the core period
+(11.764 ns), so the west, east and strobe budgets scale with it (4.706,
+5.294 and 6.470 ns), while ``hclk``, the AHB budgets and the 10 ns
+crossing bounds stay. The setup uncertainty stays 0.367 ns, 14 ps more
+than 3% of 11.764 ns, and hold uncertainty stays 50 ps.
+
+Each round repairs every path to a setup slack of at least 0.10 ns at
+the slow corner and a hold slack of at least 0.15 ns at the fast corner,
+both measured on sign-off's parasitics of the round's start. A round
+times its changed nets on estimated wires, and an ECO round's slack is
+known to come within 50 ps of sign-off's after extraction, so 0.10 ns
+leaves 50 ps even where a changed path is misjudged by twice that. Hold
+keeps the base flow's 0.15 ns.
+
+The SRAM paths need no ECO margin of their own. Their timing rests on a
+typical view with a 10% derate, but at 11.764 ns the read data keeps
+about 4.4 ns of setup slack (estimate) against a clock-to-output of 0.38
+to 0.53 ns in the typical view, and the address, data and control pins
+keep about 8.9 ns (estimate). A macro several times slower than its view
+would still meet the period.
+
 Memories
 ========
 

@@ -11,7 +11,10 @@ ECO85_LAST := round$(lastword $(ECO85_ROUNDS))
 ECO85_SCRIPTS := $(LAYOUT_SCRIPTS) flow/eco85/settings.tcl flow/eco85/common.tcl
 ECO85_CONSTRAINTS := $(wildcard constraints/eco85/*.sdc) $(CONSTRAINTS)
 ECO85_VIEWS := $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
-ECO85_ENV = ECO_BASE_DEF=$(ECO85_BASE_DEF) FLOW_SDC=constraints/eco85/sbas_uplink.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
+# Rounds repair and are judged in the functional mode at 85 MHz. The flow constraints leave scan_en free
+# and bound it into the hclk registers, which no sign-off mode times, and that bound misses by 0.3 ns on
+# the frozen base, so repair would spend the budget there.
+ECO85_ENV = ECO_BASE_DEF=$(ECO85_BASE_DEF) FLOW_SDC=constraints/eco85/func.sdc ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS)"
 
 ECO85_SIGNOFF := signoff/sbas_uplink_eco85.toml
 ECO85_SIGNOFF_INPUTS := $(ECO85_SIGNOFF) signoff/sbas_uplink.limits.toml signoff/sbas_uplink.power.toml \
@@ -44,7 +47,7 @@ ECO85_TIMING_CORNERS := slow typical fast
 define eco85_timing
 	@status=0; for corner in $(ECO85_TIMING_CORNERS); do \
 	  ECO_TIMING_DEF=build/eco85/$(1)/sbas_uplink.def ECO_TIMING_CORNER=$$corner ECO_OUT=build/eco85/$(1) \
-	    FLOW_SDC=constraints/eco85/sbas_uplink.sdc $(CHECK_RUN) scripts/eco_timing.tcl \
+	    FLOW_SDC=constraints/eco85/func.sdc $(TIMING_RUN) scripts/eco_timing.tcl \
 	    > build/eco85/$(1)/timing_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(slack|pass|FAIL)' build/eco85/$(1)/timing_$$corner.log || tail -5 build/eco85/$(1)/timing_$$corner.log; \
 	done; \

@@ -1,14 +1,16 @@
-# Hand-off views of the finished block at one corner
+# Hand-off views of a finished revision, one corner or one mode per session
 
 source flow/settings.tcl
 source flow/common.tcl
 
+set def_file $::env(HANDOFF_DEF)
+set out $::env(HANDOFF_OUT)
 set corner $::env(HANDOFF_CORNER)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : ""}]
 set corner_libs [dict create slow $slow_lib typical $typical_lib fast $fast_lib]
 if {![dict exists $corner_libs $corner]} {
     error "corner '$corner' is none of [dict keys $corner_libs]"
 }
-set out build/handoff
 file mkdir $out
 
 # One corner per session, because with several corners loaded the fast view takes the slow
@@ -18,7 +20,16 @@ read_lef $routing_cell_lef
 foreach lef $antenna_macro_lefs { read_lef $lef }
 read_liberty [dict get $corner_libs $corner]
 foreach lib $macro_libs { read_liberty $lib }
-read_def build/final/$design_top.def
+read_def $def_file
+
+# mode constraints, flat
+if {$mode ne ""} {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    write_sdc $out/${design_top}_$mode.sdc
+    exit
+}
 
 # extraction with the corner's rules
 source $platform_dir/setRC.tcl
@@ -35,8 +46,7 @@ set_propagated_clock [all_clocks]
 # timing view
 write_timing_model -library_name ${design_top}_$corner $out/${design_top}_$corner.lib
 
-# corner-free views, once
+# abstract, once
 if {$corner eq "slow"} {
     write_abstract_lef $out/$design_top.lef
-    write_sdc $out/$design_top.sdc
 }
