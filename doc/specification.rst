@@ -198,10 +198,12 @@ than 3% of 11.764 ns, and hold uncertainty stays 50 ps.
 Each round repairs every path to a setup slack of at least 0.10 ns at
 the slow corner and a hold slack of at least 0.15 ns at the fast corner,
 both measured on sign-off's parasitics of the round's start. A round
-times its changed nets on estimated wires, and an ECO round's slack is
-known to come within 50 ps of sign-off's after extraction, so 0.10 ns
-leaves 50 ps even where a changed path is misjudged by twice that. Hold
-keeps the base flow's 0.15 ns.
+times its changed nets on estimated wires until they are routed. The
+sign-off tool's notes on closing (section ECOs) put an ECO round's slack
+within 50 ps of sign-off's, so 0.10 ns leaves 50 ps even where a changed
+path is misjudged by twice that. Each round is then extracted and timed
+at every corner before sign-off. Hold keeps the base flow's 0.15 ns,
+measured with sign-off's minimum RC.
 
 The SRAM paths need no ECO margin of their own. Their timing rests on a
 typical view with a 10% derate, but at 11.764 ns the read data keeps

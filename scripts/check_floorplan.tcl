@@ -38,7 +38,7 @@ proc overlap {a b} {
     return [expr {$width * $height}]
 }
 proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
-proc is_buffer {inst} { regexp {__(clk)?buf_|__(clk)?dlygate} [[$inst getMaster] getName] }
+proc is_buffer {inst} { regexp {__(clk)?buf_|__bufbuf_|__(clk)?dlygate|__clkdlybuf|__dlymetal} [[$inst getMaster] getName] }
 proc is_inverter {inst} { regexp {__(clk)?inv_|__bufinv_} [[$inst getMaster] getName] }
 
 # outline
@@ -199,13 +199,13 @@ if {[dict exists $channels "upper west"] && [dict exists $channels "lower west"]
 }
 
 # keep-outs
-# Only the sample registers at both ends, each macro's port-0 strip (wrapper cells and their ties) and
-# taps may stand in a channel, besides buffers and inverters on those cells' own nets. Repair puts the
+# Only the sample registers at both ends, each macro's port-0 strip (wrapper cells and their ties), taps
+# and fill may stand in a channel, besides buffers and inverters on those cells' own nets. Repair puts the
 # latter into the fence of the cells that they drive.
 proc wrapper_cell {name} { regexp {^u_(history|message)[./]u_ram_[^./]+[./]} $name }
 proc allowed_cell {inst} {
     set name [$inst getName]
-    if {[[$inst getMaster] getType] eq "CORE_WELLTAP" || [wrapper_cell $name]} { return 1 }
+    if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER} || [wrapper_cell $name]} { return 1 }
     if {[string match *_pin_q* $name] || [string match *_channel_q* $name]} { return 1 }
     if {![is_buffer $inst] && ![is_inverter $inst]} { return 0 }
     if {[$inst getGroup] ne "NULL"} { return 1 }
