@@ -90,6 +90,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
 
+# power
+# The workload runs the core clock at the revision's period, as sign-off requires.
+[power]
+workload = "test=workload +period_ns=11.764"
+
 # frozen base
 # Logic, clock tree, ports, pins and outline stay as routed in the base, and so do the top supply straps
 # with their vias to met4.
