@@ -11,9 +11,9 @@ Revisions
 =========
 
 Both revisions have the same RTL, outline, pins, macros, power grid and
-clock tree. The 85 MHz revision is the 81.84 MHz one after timing ECO
-rounds, which resized, added and moved a few hundred cells and rerouted
-their nets. Its Liberty views and SPEF therefore differ, and its
+clock tree. The 85 MHz revision is the 81.84 MHz one after a timing ECO
+round, which resized 3 cells, added 110 hold buffers, moved 1 cell and
+rerouted their nets. Its Liberty views and SPEF therefore differ, and its
 constraints differ only in the core period.
 
 .. list-table::
@@ -33,14 +33,14 @@ constraints differ only in the core period.
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
 A chip must use the views and constraints of the revision it places.
-The 85 MHz views also meet 81.84 MHz, but not the other way round.
 
 Clocks and resets
 =================
 
 ``core_clk`` runs at 81.84 MHz in the base revision and 85.0 MHz in the
-ECO revision, with 0.367 ns of setup uncertainty in both. ``hclk`` runs at 50 MHz and is asynchronous to it. Both
-drop to 25 MHz in the scan modes.
+ECO revision, with 0.367 ns of setup uncertainty in both. ``hclk`` runs
+at 50 MHz and is asynchronous to it. Both drop to 25 MHz in the scan
+modes.
 
 ``hresetn`` is used directly by the bus logic, with no synchronizer. It
 may be asserted at any time but must be released synchronously to
@@ -73,9 +73,9 @@ Samples and strobes
 The downlink samples must arrive within 40% of the core period after
 ``core_clk`` at the block's pins (4.887 ns in the base, 4.706 ns in the
 ECO revision), and the epoch and PPS strobes within 55% (6.720 and
-6.470 ns). The uplink samples leave the block's port registers 45% of the
-period before the next edge (5.498 and 5.294 ns). These budgets hold in every mode. Every
-input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
+6.470 ns). The uplink samples leave the block's port registers 45% of
+the period before the next edge (5.498 and 5.294 ns). These budgets hold
+in every mode. Every input is assumed to be driven by a ``sky130_fd_sc_hd__buf_4`` and every
 output to carry 20 fF.
 
 Power
@@ -87,10 +87,10 @@ The block's supply pins are its met5 straps (``vccd1`` and ``vssd1``),
 east ends (x = 0 and x = 1,858.86 um), which are the only sources used
 in the block's IR-drop analysis. ``signoff/sbas_uplink.power.toml``
 lists every feed point and is written by ``scripts/power_sources.py``
-from the power grid stage. The grid is the same in both revisions. The static drop
-inside the block is held to 3% of the supply, so the chip's own grid
-must keep its share of the drop outside that. Each SRAM is taken as
-3 mW.
+from the power grid stage. The grid is the same in both revisions. The
+static drop inside the block is held to 3% of the supply (0.25% in the
+base and 0.26% in the ECO revision), so the chip's own grid must keep
+its share of the drop outside that. Each SRAM is taken as 3 mW.
 
 Test
 ====
