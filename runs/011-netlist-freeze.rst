@@ -26,10 +26,9 @@ a die of the old shape (``make test-check-floorplan``, 7 of 7 cases)::
 Global placement now knows the signal layers (run 17,
 ``010-congestion.rst``), so the last global route has no overflow on the
 real tracks. The route stage still counts 621 tracks over the adjusted
-capacity, all on edges with free tracks, and detailed routing ends with
-no violation::
+capacity, on 521 gcell edges that all have free tracks, and detailed
+routing ends with no violation. ``make congestion`` on the real tracks::
 
-  [INFO GRT-9010] 521 gcell edges exceed the adjusted capacity by 621 tracks; all have free tracks.
   layout build/route/global_route.def, routes of build/route/global_route.segments, real tracks
   total                     0       0
 

@@ -32,7 +32,10 @@ router's count, and area includes the clock and repair cells. From run
 16 on, the overflow on the real tracks follows in brackets. For runs 15
 and 16 a progress line of the router's first global route (2,977) had
 been taken for the result. Run 16's last global route is re-measured in
-the record of run 17.
+the record of run 17. The ECO runs (19 and 20) are at 11.764 ns, and
+their own timing comes from OpenROAD's extraction with the kit's rules in
+the functional mode, as the rounds are judged. The ECO trial rows are on
+run 16's database.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +231,22 @@ the record of run 17.
      - 0
      - 604,471
      - `012-eco85-trial.rst <012-eco85-trial.rst>`_
+   * - 19
+     - ECO round 0: run 18's database at 11.764 ns, sign-off of timing
+       only
+     - (sign-off +0.077)
+     - 0
+     - (sign-off +0.136)
+     -
+     - 0
+     - 604,986
+     - `013-eco85.rst <013-eco85.rst>`_
+   * - 20
+     - ECO round 1 at 11.764 ns, whole sign-off of the ECO configuration
+     - +0.136 in the functional mode (sign-off +0.136)
+     - 0
+     - +0.150 (sign-off +0.150)
+     -
+     - 0
+     - 605,404
+     - `013-eco85.rst <013-eco85.rst>`_

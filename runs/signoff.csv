@@ -17,3 +17,22 @@ sbas_uplink,synth_cells,40500
 sbas_uplink,timed_endpoints,93818
 sbas_uplink,uplink_latency_mismatch_cycles,0
 sbas_uplink,wire_length_um,2.71584e+06
+sbas_uplink_eco85,bench_loop_cycles,523
+sbas_uplink_eco85,bench_uplink_latency_l1_cycles,11
+sbas_uplink_eco85,bench_uplink_latency_l5_cycles,11
+sbas_uplink_eco85,bench_uplink_samples_per_cycle,1
+sbas_uplink_eco85,cell_area_um2,605404
+sbas_uplink_eco85,core_area_um2,2.60054e+06
+sbas_uplink_eco85,die_area_um2,2.65797e+06
+sbas_uplink_eco85,eco_cell_changes,114
+sbas_uplink_eco85,excepted_endpoints,6558
+sbas_uplink_eco85,exceptions,12
+sbas_uplink_eco85,hold_slack_ns,0.149945
+sbas_uplink_eco85,max_delays_ns,10
+sbas_uplink_eco85,period_ns,11.764
+sbas_uplink_eco85,power_mw,66.2277
+sbas_uplink_eco85,setup_slack_ns,0.135546
+sbas_uplink_eco85,synth_cells,40500
+sbas_uplink_eco85,timed_endpoints,93818
+sbas_uplink_eco85,uplink_latency_mismatch_cycles,0
+sbas_uplink_eco85,wire_length_um,2.71681e+06
