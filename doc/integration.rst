@@ -33,6 +33,9 @@ constraints differ only in the core period.
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
 A chip must use the views and constraints of the revision it places.
+Both revisions are signed off in release 1.0, which is commit
+``2ccdbda`` (run 21 in ``runs/``), and ``make handoff`` on a build of
+that commit writes the views of both.
 
 Clocks and resets
 =================

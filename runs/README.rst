@@ -16,6 +16,10 @@ The netlist and the routed database are frozen at commit ``5d6b773``
 placed cells without fill, decap and taps, and 604,986 um2 of cell area.
 The 85 MHz ECO starts from that database.
 
+Release 1.0 is commit ``2ccdbda`` (run 21, ``014-release.rst``). One
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it
+rebuilt both revisions and signed off both configurations.
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
@@ -250,3 +254,13 @@ run 16's database.
      - 0
      - 605,404
      - `013-eco85.rst <013-eco85.rst>`_
+   * - 21
+     - release 1.0: both revisions from a clean checkout, whole sign-off
+       of each with the release bars
+     - base (sign-off +0.531), ECO (sign-off +0.136)
+     - 0
+     - base (sign-off +0.136), ECO (sign-off +0.150)
+     - 621 (0)
+     - 0
+     - 604,986 and 605,404
+     - `014-release.rst <014-release.rst>`_
