@@ -1,6 +1,6 @@
-==================
+===================
 Run 21: release 1.0
-==================
+===================
 
 Run 21 is ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of
 commit ``2ccdbda`` with an empty build folder. It built the base,
