@@ -35,7 +35,9 @@ EQUIV_RUN = eqcheck
 # laypnr's repair_timing -hold also pads ends that already meet the hold margin unless it is given
 # -hold_missed_only. On the 85 MHz ECO's base at 0.15 ns that took 3,239 buffers for 114 ends, against 113.
 ECO_HOLD_OPTIONS := -hold_missed_only
-SYNTH_RUN = SYNTH_DESIGN=build/synth/design.tcl SYNTH_SDC=$(FLOW_SDC) SYNTH_DIR=build/synth \
+# A patched copy of the sources is synthesized into a folder of its own: SYNTH_OUT and DESIGN_JSON.
+SYNTH_OUT ?= build/synth
+SYNTH_RUN = SYNTH_DESIGN=$(SYNTH_OUT)/design.tcl SYNTH_SDC=$(FLOW_SDC) SYNTH_DIR=$(SYNTH_OUT) \
             SYNTH_THREADS=$(SYNTH_THREADS) CORRELATORS=$(CORRELATORS) gatesyn tools/synth.tcl
 
 # content stamps
@@ -51,24 +53,24 @@ endef
 FORCE:
 
 # synthesis
-synth: build/synth/sbas_uplink.v
+synth: $(SYNTH_OUT)/sbas_uplink.v
 
-build/synth/design.tcl: FORCE
+$(SYNTH_OUT)/design.tcl: FORCE
 	@mkdir -p $(dir $@)
 	tclsh tools/design_json.tcl $(DESIGN_JSON) tcl > $@.new
-	tclsh tools/design_json.tcl $(DESIGN_JSON) list > build/synth/sources.txt
+	tclsh tools/design_json.tcl $(DESIGN_JSON) list > $(SYNTH_OUT)/sources.txt
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/synth/inputs.sha256: build/synth/design.tcl FORCE
-	$(call write_stamp,$(DESIGN_JSON) $$(cat build/synth/sources.txt) tools/synth.tcl tools/design_json.tcl \
+$(SYNTH_OUT)/inputs.sha256: $(SYNTH_OUT)/design.tcl FORCE
+	$(call write_stamp,$(DESIGN_JSON) $$(cat $(SYNTH_OUT)/sources.txt) tools/synth.tcl tools/design_json.tcl \
 	  constraints/*.sdc /opt/signoff/sdc.tcl $(SLOW_LIB) $(SRAM_LIBS) $(SYNTH_VIEWS),\
 	  CORRELATORS=$(CORRELATORS) $(shell gatesyn --version))
 
-build/synth/sbas_uplink.v: build/synth/inputs.sha256
-	$(SYNTH_RUN) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
-	@if grep -q 'SDC-002' build/synth/synth.log; then grep 'SDC-002' build/synth/synth.log; \
+$(SYNTH_OUT)/sbas_uplink.v: $(SYNTH_OUT)/inputs.sha256
+	$(SYNTH_RUN) > $(SYNTH_OUT)/synth.log 2>&1 || { tail -20 $(SYNTH_OUT)/synth.log; exit 1; }
+	@if grep -q 'SDC-002' $(SYNTH_OUT)/synth.log; then grep 'SDC-002' $(SYNTH_OUT)/synth.log; \
 	  echo "synthesis did not read every constraint"; rm -f $@; exit 1; fi
-	@grep -h 'FLOW-040\|PROOF-001' build/synth/synth.log
+	@grep -h 'FLOW-040\|PROOF-001' $(SYNTH_OUT)/synth.log
 
 # equivalence
 # The last netlist of the flow is proved against the RTL. The scan outputs are taken off both designs
