@@ -513,7 +513,8 @@ access must be a 32-bit word (``hsize`` = 2) at an aligned address.
 
    * - Access
      - Response
-   * - shadow register read or write, ``BUS_STATUS``, ``APPLY`` read
+   * - shadow register read or write, ``BUS_STATUS``, ``IDENTIFICATION``
+       or ``APPLY`` read
      - OKAY with no wait state; a shadow write waits while an apply
        copy is in flight
    * - ``APPLY`` write
@@ -560,7 +561,7 @@ after the core leaves reset. An access waiting when the core resets
 completes with ERROR.
 
 ``hresetn`` alone returns the shadows, ``BUS_STATUS`` and the slave to
-their reset values and drops the bus side of the handshake. It does not
+their reset values (``IDENTIFICATION`` is a constant) and drops the bus side of the handshake. It does not
 create a request or an acknowledge in the core, whose active and pending
 sets, counters and units keep running. A core access or an apply in
 flight when ``hresetn`` falls may or may not take effect in the core,
@@ -576,7 +577,8 @@ A master may start a transfer in the first ``hclk`` cycle after
 ``hreadyout`` low, until the core has finished whatever it was serving
 from before the reset and has seen the request low. It is then served
 normally, or gets ERROR if the core enters reset while it waits. A
-shadow or bus-domain register access is served at once.
+shadow or bus-domain register access is served at once; so is an
+``IDENTIFICATION`` read while the core is held in reset.
 
 Register map
 ============
@@ -597,7 +599,7 @@ same offsets. All are read and write.
    * - 0x00
      - ``MOD_CODE_RATE``
      - [31:0] modulator code NCO base rate, chips per cycle times 2^32
-     - 0x03333333, 0x20000000
+     - see below
    * - 0x04
      - ``MOD_CARRIER_RATE``
      - [31:0] modulator carrier NCO base rate, cycles per cycle times 2^32
@@ -605,7 +607,7 @@ same offsets. All are read and write.
    * - 0x08
      - ``TRK_CODE_RATE``
      - [31:0] tracker code NCO base rate
-     - 0x03333333, 0x20000000
+     - see below
    * - 0x0C
      - ``TRK_CARRIER_RATE``
      - [31:0] tracker carrier NCO base rate
@@ -691,6 +693,35 @@ same offsets. All are read and write.
 Signed fields narrower than 32 bits read back sign-extended; each
 shaper coefficient is extended through its own 16-bit half.
 
+The code rates reset to the nominal 1.023 Mchip/s (L1) and 10.23
+Mchip/s (L5) at the core clock of the revision. Release 1.0 has the
+81.84 MHz values in both revisions; from release 1.1 the 85.0 MHz
+revision resets to its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release and revision
+     - ``IDENTIFICATION`` [3:0]
+     - ``MOD_CODE_RATE`` and ``TRK_CODE_RATE`` reset, L1
+     - the same, L5
+   * - 1.0, 81.84 MHz and 85.0 MHz
+     - (no ``IDENTIFICATION``)
+     - 0x03333333
+     - 0x20000000
+   * - 1.1, 81.84 MHz
+     - 0
+     - 0x03333333
+     - 0x20000000
+   * - 1.1, 85.0 MHz
+     - 1
+     - 0x0314BEBB
+     - 0x1ECF734A
+
+Each value is round(f / f_core x 2^32) for the chip rate f and the core
+clock f_core. In release 1.0 the 85.0 MHz revision's reset rates give
+1.0625 and 10.625 Mchip/s.
+
 .. list-table::
    :header-rows: 1
 
@@ -730,6 +761,12 @@ Bus-domain control
      - ``BUS_STATUS``
      - R
      - [0] ``APPLY_BUSY`` (copy in flight), [1] ``CORE_IN_RESET``
+   * - 0x188
+     - ``IDENTIFICATION``
+     - R
+     - [3:0] ``REVISION``: 0 for the 81.84 MHz revision, 1 for the 85.0
+       MHz revision; [15:8] ``CORRELATORS``; [31:16] block code 0x5BA5.
+       From release 1.1; release 1.0 answers 0x188 with ERROR.
 
 Core registers
 --------------
