@@ -74,26 +74,28 @@ $(SYNTH_OUT)/sbas_uplink.v: $(SYNTH_OUT)/inputs.sha256
 
 # equivalence
 # The last netlist of the flow is proved against the RTL. The scan outputs are taken off both designs
-# and scan_en is held low, because the scan chains are stitched after synthesis.
-EQUIV_NETLIST = $(firstword $(wildcard build/place/sbas_uplink_placed.v) build/synth/sbas_uplink.v)
+# and scan_en is held low, because the scan chains are stitched after synthesis. A patched copy is proved
+# against its own synthesis (SYNTH_OUT, DESIGN_JSON) in a folder of its own (EQUIV_OUT).
+EQUIV_NETLIST = $(firstword $(wildcard build/place/sbas_uplink_placed.v) $(SYNTH_OUT)/sbas_uplink.v)
 EQUIV_WALL_S := 3600
+EQUIV_OUT ?= build/eqcheck
 
-equivalence: build/eqcheck/pass
+equivalence: $(EQUIV_OUT)/pass
 
-build/eqcheck/inputs.sha256: build/synth/sbas_uplink.v FORCE
-	$(call write_stamp,$(EQUIV_NETLIST) build/synth/sbas_uplink.v build/synth/inputs.sha256 tools/drop_ports.tcl,\
+$(EQUIV_OUT)/inputs.sha256: $(SYNTH_OUT)/sbas_uplink.v FORCE
+	$(call write_stamp,$(EQUIV_NETLIST) $(SYNTH_OUT)/sbas_uplink.v $(SYNTH_OUT)/inputs.sha256 tools/drop_ports.tcl,\
 	  $(EQUIV_NETLIST) $(EQUIV_WALL_S) $(shell eqcheck --version))
 
-build/eqcheck/pass: build/eqcheck/inputs.sha256
-	rm -rf build/eqcheck/in build/eqcheck/pass build/eqcheck/job.yaml build/eqcheck/report.json
-	mkdir -p build/eqcheck/in
+$(EQUIV_OUT)/pass: $(EQUIV_OUT)/inputs.sha256
+	rm -rf $(EQUIV_OUT)/in $(EQUIV_OUT)/pass $(EQUIV_OUT)/job.yaml $(EQUIV_OUT)/report.json
+	mkdir -p $(EQUIV_OUT)/in
 	gatesyn ref --top $$(tclsh tools/design_json.tcl $(DESIGN_JSON) top) $(SLOW_LIB:%=--lib %) $(SRAM_LIBS:%=--lib %) \
 	  -G CORRELATORS=$(CORRELATORS) --remove-port scan_out --threads $(EQUIV_THREADS) \
-	  --findings build/eqcheck/in/reference.findings -o build/eqcheck/in/reference.v \
-	  $$(tclsh tools/design_json.tcl $(DESIGN_JSON) sources) > build/eqcheck/reference.log 2>&1 \
-	  || { tail -20 build/eqcheck/reference.log; exit 1; }
-	tclsh tools/drop_ports.tcl $(EQUIV_NETLIST) build/eqcheck/in/netlist.v scan_out
-	cp -r build/synth/stages build/eqcheck/in/stages
+	  --findings $(EQUIV_OUT)/in/reference.findings -o $(EQUIV_OUT)/in/reference.v \
+	  $$(tclsh tools/design_json.tcl $(DESIGN_JSON) sources) > $(EQUIV_OUT)/reference.log 2>&1 \
+	  || { tail -20 $(EQUIV_OUT)/reference.log; exit 1; }
+	tclsh tools/drop_ports.tcl $(EQUIV_NETLIST) $(EQUIV_OUT)/in/netlist.v scan_out
+	cp -r $(SYNTH_OUT)/stages $(EQUIV_OUT)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
@@ -101,7 +103,7 @@ build/eqcheck/pass: build/eqcheck/inputs.sha256
 	  echo "verilog_design2_top: 'sbas_uplink'"; \
 	  echo "liberty_files: ['$(SLOW_LIB)', '$(word 1,$(SRAM_LIBS))', '$(word 2,$(SRAM_LIBS))']"; \
 	  echo "mode: replace"; \
-	  if grep -qE '^(x|undriven|full_case|parallel_case)\b' build/eqcheck/in/reference.findings; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case)\b' $(EQUIV_OUT)/in/reference.findings; \
 	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['core_clk', 'hclk']"; \
@@ -112,8 +114,8 @@ build/eqcheck/pass: build/eqcheck/inputs.sha256
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eqcheck.log"; \
-	} > build/eqcheck/job.yaml
-	cd $$(realpath build/eqcheck) && $(EQUIV_RUN) --config job.yaml > run.log 2>&1; \
+	} > $(EQUIV_OUT)/job.yaml
+	cd $$(realpath $(EQUIV_OUT)) && $(EQUIV_RUN) --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck ended with $$status, which is no pass"; exit 1; fi
 	echo "$(EQUIV_NETLIST)" > $@
