@@ -95,8 +95,11 @@ clean-layout:
 # continuous integration
 # The function checks and the layout run side by side. The layout ends with equivalence, the early
 # sign-off on the placed DEF and the floorplan check, and the committed power feed points must match the
-# outline just built.
-SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+# outline just built. The 1.0 sources are frozen, so their coverage and mutants can no longer change: the
+# bench runs on the 1.0 design and on both 1.1 copies, and coverage and mutants run on the 85 MHz copy,
+# which holds both changes of release 1.1.
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_ECO85_R1P1_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 6
 
 .PHONY: ci ci-function ci-layout signoff-early power-sources-check picture
@@ -110,8 +113,15 @@ ci:
 	echo "function checks: exit $$function_status, layout checks: exit $$layout_status"; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
-ci-function: model-selftest
-	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci
+ci-function: model-selftest r1p1-sources
+	@status=0; \
+	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci \
+	  || status=1; \
+	signoff run signoff/sbas_uplink_r1p1.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	  --out build/signoff_ci_r1p1 || status=1; \
+	signoff run signoff/sbas_uplink_eco85_r1p1.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_R1P1_CHECKS) \
+	  --out build/signoff_ci_eco85_r1p1 || status=1; \
+	exit $$status
 
 ci-layout: place check-floorplan equivalence signoff-early power-sources-check
 
@@ -218,22 +228,30 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each revision gets its own folder. Each corner's timing view and extraction come from a session of
+# Each revision gets its own folder. make handoff writes the views of release 1.1, and handoff-r1p0 those
+# of release 1.0. Each corner's timing view and extraction come from a session of
 # their own, and each mode's SDC is written out flat with the clocks propagated. The Liberty views are
 # written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
-HANDOFF_REVISIONS := base eco85
+HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85
 HANDOFF_FOLDER_base := build/final
 HANDOFF_SDC_base := constraints
 HANDOFF_FOLDER_eco85 = build/eco85/$(ECO85_LAST)
 HANDOFF_SDC_eco85 := constraints/eco85
+HANDOFF_FOLDER_r1p1-base := build/r1p1/base/change
+HANDOFF_SDC_r1p1-base := constraints
+HANDOFF_FOLDER_r1p1-eco85 := build/r1p1/eco85/change
+HANDOFF_SDC_r1p1-eco85 := constraints/eco85
 
-.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%)
-handoff: $(HANDOFF_REVISIONS:%=handoff-%)
+.PHONY: handoff handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: handoff-r1p1-base handoff-r1p1-eco85
+handoff-r1p0: handoff-base handoff-eco85
 
 handoff-base: build/final/sbas_uplink.gds
 handoff-eco85: eco85
+handoff-r1p1-base: r1p1-base
+handoff-r1p1-eco85: r1p1-eco85
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	@rm -rf build/handoff/$* && mkdir -p build/handoff/$*
@@ -368,8 +386,9 @@ test-timing-classes:
 	tests/cases/timing_classes_check.sh $(SIGNOFF_OUT) build/tests/timing_classes
 
 # sign-off
-# Builds both revisions, the 81.84 MHz base and the 85 MHz ECO, runs the project's own checks on each
-# final netlist and layout, then the whole sign-off of each configuration. Every step runs even when an
+# make signoff builds both revisions of release 1.1 (and with them the 1.0 databases, which must come out
+# as released), runs the project's own checks on each final netlist and layout, then the whole sign-off of
+# each 1.1 configuration. signoff-r1p0 does the same for release 1.0. Every step runs even when an
 # earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_THREADS := 8
 SIGNOFF_FLAGS ?=
@@ -385,8 +404,17 @@ define own_checks
 	  || { echo "$(1) floorplan check: FAIL"; status=1; };
 endef
 
-.PHONY: signoff
-signoff: finish eco85
+.PHONY: signoff signoff-r1p0
+signoff: r1p1
+	@mkdir -p build/signoff_steps
+	@status=0; \
+	$(call r1p1_checks,base) \
+	signoff run $(R1P1_SIGNOFF_base) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(call r1p1_checks,eco85) \
+	signoff run $(R1P1_SIGNOFF_eco85) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff-r1p0: finish eco85
 	@mkdir -p build/signoff_steps
 	@status=0; \
 	$(call own_checks,base,build/final) \
@@ -398,3 +426,4 @@ signoff: finish eco85
 	exit $$status
 
 include flow/eco85.mk
+include flow/r1p1.mk
