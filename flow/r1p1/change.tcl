@@ -1,7 +1,4 @@
-# Release 1.1 functional ECO on a routed 1.0 database
-#
-# We add the IDENTIFICATION word and swap the flops whose reset value changed, both read off the
-# resynthesized reference netlist, then place, repair and route only what the change touched.
+# Functional ECO of release 1.1 on a routed 1.0 database
 
 # The stage uses no more threads than its command line gives.
 set launch_threads [thread_count]
@@ -85,7 +82,6 @@ eco_read_constraints
 check_setup -verbose > $eco_out/check_setup.rpt
 pad_tie_cells
 set block [ord::get_db_block]
-set db [ord::get_db]
 set start [eco_inventory]
 set start_pins [eco_net_pins]
 set start_figures [eco_report_slack $eco_out/slack_start.tsv "start, the start's parasitics"]
@@ -137,6 +133,7 @@ set new_cells {}
 proc add_cell {master_name name} {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} { error "no library cell $master_name" }
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "a net is named $name already" }
     set inst [odb::dbInst_create [ord::get_db_block] $master $name]
     if {$inst eq "NULL"} { error "could not add $name" }
     lappend ::new_cells $inst
@@ -144,6 +141,7 @@ proc add_cell {master_name name} {
 }
 
 proc add_net {name} {
+    if {[[ord::get_db_block] findInst $name] ne "NULL"} { error "a cell is named $name already" }
     set net [odb::dbNet_create [ord::get_db_block] $name]
     if {$net eq "NULL"} { error "could not add net $name" }
     return $net
@@ -208,8 +206,9 @@ proc output_buffer {port} {
     return [list $buffer [[pin $buffer A] getNet]]
 }
 
-# An AND tree over the nets, at most four inputs a cell.
-proc and_tree {nets name} {
+# An AND tree over the nets, at most four inputs a cell. Cells and nets get names of their own, because
+# a netlist reader may refuse a cell and a net of the same name.
+proc and_tree {nets cell_name net_name} {
     set level 0
     while {[llength $nets] > 1} {
         set outputs {}
@@ -220,8 +219,8 @@ proc and_tree {nets name} {
                 lappend outputs [lindex $group 0]
                 continue
             }
-            set cell [add_cell [dict get $::and_masters [llength $group]] ${name}_${level}_$index]
-            set output [add_net ${name}_${level}_$index]
+            set cell [add_cell [dict get $::and_masters [llength $group]] ${cell_name}_${level}_$index]
+            set output [add_net ${net_name}_${level}_$index]
             foreach net $group input {A B C D} { if {$net ne ""} { attach $cell $input $net } }
             attach $cell X $output
             lappend outputs $output
@@ -308,13 +307,13 @@ for {set bit 0} {$bit < 3} {incr bit} {
 set zero_nets {}
 for {set first 0} {$first < [llength $zeros]} {incr first 4} {
     set group [lrange $zeros $first [expr {$first + 3}]]
-    set cell [add_cell [dict get $decode_masters [llength $group]] u_ahb.identification_zeros_[expr {$first / 4}]]
+    set cell [add_cell [dict get $decode_masters [llength $group]] u_ahb.identification_nor_[expr {$first / 4}]]
     set output [add_net u_ahb.identification_zeros_[expr {$first / 4}]]
     foreach net $group input {A B C D} { if {$net ne ""} { attach $cell $input $net } }
     attach $cell Y $output
     lappend zero_nets $output
 }
-set take [and_tree [concat $ones $zero_nets] u_ahb.identification_take]
+set take [and_tree [concat $ones $zero_nets] u_ahb.identification_and u_ahb.identification_take]
 puts "identification decode: [llength $ones] inputs high, [llength $zeros] low"
 
 # state machine
@@ -323,11 +322,11 @@ for {set bit 0} {$bit < $state_width} {incr bit} {
     set old [[pin $flop D] getNet]
     set next [add_net u_ahb.identification_state_$bit]
     if {($local_read_state >> $bit) & 1} {
-        set cell [add_cell $or_master u_ahb.identification_state_$bit]
+        set cell [add_cell $or_master u_ahb.identification_state_gate_$bit]
         attach $cell A $old
         attach $cell B $take
     } else {
-        set cell [add_cell $clear_master u_ahb.identification_state_$bit]
+        set cell [add_cell $clear_master u_ahb.identification_state_gate_$bit]
         attach $cell A_N $take
         attach $cell B $old
     }
@@ -434,7 +433,7 @@ if {$revision_bits == 0} { error "the reference has no revision gates" }
 
 proc or_into_output {bit net} {
     lassign [output_buffer "hrdata\[$bit\]"] buffer old
-    set cell [add_cell $::or_master u_registers.identification_read_$bit]
+    set cell [add_cell $::or_master u_registers.identification_or_$bit]
     set output [add_net u_registers.identification_read_$bit]
     attach $cell A $old
     attach $cell B $net
@@ -449,14 +448,17 @@ for {set bit 0} {$bit < $revision_bits} {incr bit} {
     set gate_name [format $revision_gate $bit]
     set tie_pins [reference_pins $reference_text $tie_name]
     set gate_pins [reference_pins $reference_text $gate_name]
-    set level [lindex [dict keys [dict filter $tie_pins value [dict get $gate_pins B]]] 0]
+    set level ""
+    dict for {output net} $tie_pins {
+        if {$net eq [dict get $gate_pins B]} { set level $output }
+    }
     if {$level ni {HI LO}} { error "$gate_name/B is on neither output of $tie_name in the reference" }
     if {[dict get $gate_pins A] ne "\\$select_register"} { error "$gate_name/A is not on $select_register in the reference" }
     if {(($identification_word >> $bit) & 1)} { error "bit $bit of the word is a constant and a revision bit" }
     set tie [add_cell $tie_master [database_name $tie_name]]
     set gate [add_cell $revision_gate_master [database_name $gate_name]]
-    set level_net [add_net [database_name $tie_name].$level]
-    set gate_net [add_net [database_name $gate_name]]
+    set level_net [add_net [database_name "u_registers.revision_[expr {$level eq "HI" ? "high" : "low"}]\[$bit\]"]]
+    set gate_net [add_net [database_name "u_registers.revision_read\[$bit\]"]]
     attach $tie $level $level_net
     attach $gate A $select_q
     attach $gate B $level_net
@@ -538,8 +540,11 @@ foreach inst $new_cells {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+
+# The crossing exceptions name registers, and the timer drops them from a flop that was built anew, so
+# the constraints are read again with the new and swapped flops in place.
+eco_read_constraints
 set edited [eco_inventory]
-set edited_pins [eco_net_pins]
 set edit_figures [eco_report_slack $eco_out/slack_edit.tsv "after the edits, the start's parasitics and estimates on changed nets"]
 
 # frozen clock tree
@@ -602,6 +607,17 @@ proc change_cone {cells} {
     return [array names cone]
 }
 
+# Repair places its cells itself and would push neighbours aside, a clock buffer among them, so every
+# cell that the change left alone is locked until legalization is done.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {[dict exists $edited $name] && (![dict exists $start $name] || [dict get $edited $name] ne [dict get $start $name])} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+
 # timing repair
 # Repair aims no higher than the start meets, so every end under the margins is one that the change made.
 set setup_margin [expr {min($r1p1_setup_margin, [dict get $start_figures slow max wns] - $r1p1_margin_clearance)}]
@@ -642,6 +658,7 @@ if {[llength $stray]} { error "repair reached cells off the change's paths: [lra
 # legalization
 # New, swapped and repaired cells move to free sites while every other cell stays locked.
 eco_legalize $start
+foreach inst $locked { $inst setPlacementStatus PLACED }
 set legal [eco_inventory]
 foreach name $clock_cells {
     if {[dict get $legal $name] ne [dict get $start $name]} { error "clock cell $name moved or changed" }

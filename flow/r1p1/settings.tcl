@@ -36,10 +36,11 @@ set r1p1_margin_clearance 0.005
 set r1p1_slew_margin 20
 set r1p1_cap_margin 20
 set eco_antenna_rounds 3
+# The tool layer may add options to hold repair.
 set eco_hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : {}}]
 
 # budgets
-# The change orders allow 100 cell changes at 81.84 MHz and 500 at 85 MHz, and about 0.17% more cell
-# area. These limits stop the stage well before sign-off would.
+# These are coarse guards for both revisions. Sign-off holds each revision to its own change order, which
+# allows 100 cell changes at 81.84 MHz and 500 at 85 MHz.
 set eco_change_budget_pct 1.0
 set eco_area_budget_ratio 1.0015
