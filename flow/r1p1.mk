@@ -23,8 +23,8 @@ R1P1_CHAINS := build/global_place/scan_chains.tsv
 R1P1_TIMING_CORNERS := slow typical fast
 R1P1_STARTS := eco/starts.sha256
 
-.PHONY: r1p1 r1p1-sources r1p1-starts-check $(R1P1_REVISIONS:%=r1p1-%) $(R1P1_REVISIONS:%=r1p1-equivalence-%) \
-        $(R1P1_REVISIONS:%=r1p1-checks-%)
+.PHONY: r1p1 r1p1-sources r1p1-starts-check $(R1P1_REVISIONS:%=r1p1-%) $(R1P1_REVISIONS:%=r1p1-synth-%) \
+        $(R1P1_REVISIONS:%=r1p1-equivalence-%)
 
 r1p1: $(R1P1_REVISIONS:%=r1p1-%)
 r1p1-sources: $(R1P1_REVISIONS:%=build/r1p1/%/src/design.json)
@@ -56,8 +56,9 @@ build/r1p1/$(1)/src/design.json: build/r1p1/$(1)/sources.sha256
 	python3 scripts/eco_sources.py --out build/r1p1/$(1)/src $(R1P1_PERIOD_$(1)) $(R1P1_PATCHES_$(1)) \
 	  > build/r1p1/$(1)/sources.log 2>&1 || { cat build/r1p1/$(1)/sources.log; exit 1; }
 
-build/r1p1/$(1)/synth/sbas_uplink.v: build/r1p1/$(1)/src/design.json FORCE
-	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$< SYNTH_OUT=$$(@D)
+# Synthesis of the copy runs in a make of its own, whose SYNTH_OUT owns the netlist's rule.
+r1p1-synth-$(1): build/r1p1/$(1)/src/design.json
+	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$< SYNTH_OUT=build/r1p1/$(1)/synth
 
 r1p1-equivalence-$(1): build/r1p1/$(1)/change/sbas_uplink.v
 	@$$(MAKE) --no-print-directory equivalence DESIGN_JSON=build/r1p1/$(1)/src/design.json \
@@ -67,16 +68,19 @@ build/r1p1/$(1)/start_timing/timing.tsv: $(R1P1_START_$(1))/sbas_uplink.def scri
                                           | r1p1-starts-check
 	$$(call r1p1_timing,build/r1p1/$(1)/start_timing,$$<,$(R1P1_SDC_$(1))/func.sdc)
 
-build/r1p1/$(1)/change/inputs.sha256: $(R1P1_START_$(1))/sbas_uplink.def build/r1p1/$(1)/synth/sbas_uplink.v \
+build/r1p1/$(1)/change/inputs.sha256: $(R1P1_START_$(1))/sbas_uplink.def r1p1-synth-$(1) \
                                        build/r1p1/$(1)/start_timing/timing.tsv $(ECO85_VIEWS) FORCE | r1p1-starts-check
 	$$(call write_stamp,$(R1P1_START_$(1))/sbas_uplink.def build/r1p1/$(1)/synth/sbas_uplink.v \
-	  build/r1p1/$(1)/start_timing/*.spef $(R1P1_CHAINS) $(ECO85_VIEWS) $(ECO85_CONSTRAINTS) $(R1P1_SCRIPTS),$$(PNR_RUN))
+	  build/r1p1/$(1)/start_timing/*.spef $(R1P1_CHAINS) $(ECO85_VIEWS) $(ECO85_CONSTRAINTS) $(R1P1_SCRIPTS),\
+	  $$(PNR_RUN) $$(ECO_HOLD_OPTIONS))
 
 build/r1p1/$(1)/change/sbas_uplink.def: build/r1p1/$(1)/change/inputs.sha256
+	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); \
 	ECO_START_DEF=$(R1P1_START_$(1))/sbas_uplink.def ECO_REFERENCE=build/r1p1/$(1)/synth/sbas_uplink.v \
 	  ECO_PARASITICS=build/r1p1/$(1)/start_timing ECO_CHAINS=$(R1P1_CHAINS) ECO_OUT=build/r1p1/$(1)/change \
-	  FLOW_SDC=$(R1P1_SDC_$(1))/func.sdc $$(PNR_RUN) flow/r1p1/change.tcl > build/r1p1/$(1)/change/log.txt 2>&1; \
+	  FLOW_SDC=$(R1P1_SDC_$(1))/func.sdc ECO_HOLD_OPTIONS="$$(ECO_HOLD_OPTIONS)" \
+	  $$(PNR_RUN) flow/r1p1/change.tcl > build/r1p1/$(1)/change/log.txt 2>&1; \
 	  status=$$$$?; \
 	echo "r1p1 $(1): $$$$(( $$$$(date +%s) - start )) s, exit $$$$status" | tee build/r1p1/$(1)/change/time.txt; \
 	if [ $$$$status -ne 0 ]; then grep -E '^(Error|\[ERROR)' build/r1p1/$(1)/change/log.txt | tail -5; exit 1; fi

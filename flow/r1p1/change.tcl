@@ -184,16 +184,20 @@ proc port_net {port} {
     return [$bterm getNet]
 }
 
-# An input is taken after its port buffers.
+# An input is taken after its port buffers. Antenna diodes on the port's net are no loads here.
 proc input_net {port} {
     set net [port_net $port]
     while {1} {
-        set loads [net_loads $net]
+        set loads {}
+        foreach term [net_loads $net] {
+            if {![regexp {__diode_\d+$} [[[$term getInst] getMaster] getName]]} { lappend loads $term }
+        }
         if {[llength $loads] != 1} break
         set cell [[lindex $loads 0] getInst]
         if {![regexp {__(clk)?buf_\d+$} [[$cell getMaster] getName]]} break
         set net [[pin $cell X] getNet]
     }
+    if {[llength [$net getBTerms]]} { error "$port reaches logic with no input buffer to take the decode after" }
     return $net
 }
 

@@ -41,6 +41,6 @@ set eco_hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_H
 
 # budgets
 # These are coarse guards for both revisions. Sign-off holds each revision to its own change order, which
-# allows 100 cell changes at 81.84 MHz and 500 at 85 MHz.
+# allows 70 cell changes at 81.84 MHz and 418 at 85 MHz.
 set eco_change_budget_pct 1.0
 set eco_area_budget_ratio 1.0015
