@@ -212,3 +212,91 @@ Second review
      - ``short_bus_reset`` run: reset swept over a message read, then a
        read, a write and a register read in the first cycle after it. It
        failed the old design from 50.9 ns on.
+
+Release 1.0 and the 1.1 change order
+====================================
+
+Release 1.0 was reviewed once more after it was declared, and the change
+order of release 1.1 was reviewed before any of it was built, by working
+cases through it against the requirements and the released repository.
+The first two findings below are on release 1.0, the other five on the
+change order, whose text already carries their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 19
+     - moderate
+     - ``shift`` holds ``scan_en`` at 1 and ``capture`` holds it at 0 by
+       case analysis, so its edges into 11,177 scan muxes and the clock
+       gates' test enables are timed in no sign-off mode. Only the flow's
+       own bound times it, and that bound misses.
+     - ``capture`` leaves ``scan_en`` free, with the test-mode input
+       budget (16 ns, 40% of 40 ns, minimum 0) on each scan clock and its
+       hold check kept, in every configuration. The layout reads neither
+       mode file.
+     - the capture-mode timing runs of run 24 on both 1.0 databases, and
+       sign-off of both 1.1 configurations (runs 25 and 26); the 1.0
+       databases rebuilt byte-identical (``eco/starts.sha256``)
+   * - 20
+     - minor
+     - The flow's ``scan_en`` bound misses in every route report (-0.319
+       ns, TNS -264 ns in run 18), because it takes a functional-period
+       input delay and a 10 ns crossing bound where the tester allows
+       40 ns.
+     - The 1.0 flow is frozen, so the bound stays. The specification
+       says which bound sign-off holds ``scan_en`` to, and the README
+       lists the miss until a base is laid out again.
+     - the specification (Test and clock gating), the README's open items
+   * - 21
+     - serious
+     - Swapping every changed rate flop for the set twin makes the 85 MHz
+       words reset to 0x0337BFBB and 0x3ECF734A, because bits go both
+       ways (L1 bits 8, 16, 17 and 21 and L5 bit 29 go to 0).
+     - A bit that goes from 0 to 1 takes the set twin, and one that goes
+       from 1 to 0 the reset twin. The ECO stage takes each flop's new
+       kind from the resynthesized netlist: 144 set and 30 reset twins.
+     - the equivalence proofs of the 85 MHz ECO netlist (sign-off's
+       ``equiv`` and ``rtl`` and the flow's own proof), and the
+       ``short_bus_reset`` run, which reads all eight rate registers
+       after each reset, on the ECO netlist in ``gatesim``
+   * - 22
+     - moderate
+     - Legalizing the new cells moves clock-tree cells, which the frozen
+       clock tree forbids. Repair's own legalization did push a clock
+       buffer aside in a first trial of the stage.
+     - Every unchanged cell is locked from the first edit until
+       legalization is done, so only new and swapped cells move.
+     - sign-off's ``frozen`` check of both 1.1 configurations (no
+       clock-tree change besides the named select flop)
+   * - 23
+     - moderate
+     - Freeing ``scan_en`` through the constraints' ``test_controls_free``
+       switch takes its 10 ns crossing bound, which would miss by about
+       11 ns (16 ns of input delay and about 5.4 ns of ``scan_en`` tree),
+       and makes ``scan_en`` an asynchronous input to the crossings check.
+     - ``capture`` frees ``scan_en`` with its own budgets and leaves the
+       switch off.
+     - the ``crossings`` and timing checks of run 24 and of both 1.1
+       sign-offs
+   * - 24
+     - moderate
+     - The scan shift check of a 1.1 netlist reads the 1.0 chain table,
+       which lacks the new select flop at the end of its chain.
+     - The ECO stage writes its own chain table, and the 1.1 scan shift
+       check reads it.
+     - the scan shift check of both 1.1 netlists; with the 1.0 table it
+       fails (11,177 flops listed against 11,178 in the netlist)
+   * - 25
+     - minor
+     - CI's coverage and mutant checks run on the 1.0 RTL and bench,
+       which are frozen, so a weakened bench patch of 1.1 would pass CI.
+     - CI runs the bench on the 1.0 design and both 1.1 copies, and
+       coverage and mutants on the 85 MHz copy, which holds both changes.
+     - ``make ci``

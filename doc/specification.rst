@@ -212,6 +212,95 @@ to 0.53 ns in the typical view, and the address, data and control pins
 keep about 8.9 ns (estimate). A macro several times slower than its view
 would still meet the period.
 
+Release 1.1 change order
+========================
+
+Release 1.1 changes what software sees, as a functional ECO on both
+routed 1.0 databases. Software could not tell the revisions apart,
+although every rate word counts per core clock cycle and so differs
+between 81.84 and 85.0 MHz. The 85 MHz revision also reset its code
+rates to the 81.84 MHz values, which gave 1.0625 and 10.625 Mchip/s
+there. Two changes follow:
+
+- both revisions read an ``IDENTIFICATION`` word at 0x188, served in
+  the ``hclk`` domain like ``BUS_STATUS``, with the revision in its low
+  four bits;
+- the 85 MHz revision resets ``MOD_CODE_RATE`` and ``TRK_CODE_RATE`` to
+  0x0314BEBB (L1) and 0x1ECF734A (L5) in every register that holds them
+  at reset, which are the bus shadows and the core's pending and active
+  sets.
+
+The interface gives the word and both revisions' reset values.
+
+How it is made
+--------------
+
+The 1.0 sources, bench and databases stay as they are, and the build
+still makes both 1.0 databases, which must come out byte-identical to
+the released ones. The RTL, model and bench changes are patches under
+``eco/``. The build applies them to a copy of the sources for each
+revision, and synthesizes that copy as the reference netlist.
+
+One ECO stage per revision then makes the same change on the routed 1.0
+database by query. The register names of the reference and the database
+match, and gate names don't, so the stage builds the new logic from its
+own cells:
+
+- an address decode from the bus input ports and the ``hreadyout``
+  driver, which sends a read of 0x188 to the local-read state instead of
+  ERROR, and loads a new select flop ``u_registers.read_select_q[50]``;
+- an OR gate before each ``hrdata`` output buffer whose bit is 1 in the
+  word, and for each revision bit a tie cell with both outputs and a
+  gate of its own, whatever the bit's value, so that a later stepping can
+  change the revision by rewiring alone;
+- in the 85 MHz revision, each flop whose reset value changes is swapped
+  for the scan flop of its new value, keeping its name and its clock,
+  scan and reset connections. A bit that goes from 0 to 1 takes the set
+  twin and one that goes from 1 to 0 the reset twin.
+
+The select flop hangs on the leaf of the ``hclk`` tree that clocks its
+neighbour ``read_select_q[49]``, and is stitched at the end of an
+``hclk`` chain, which stays within 400 flops. The stage writes its own
+chain table, which the scan shift check reads. New cells are placed
+beside their loads and legalized with every unchanged cell locked, so
+no clock-tree cell moves. Only nets whose pins changed are rerouted.
+Repair runs at the revision's own period with margins that the start
+already meets, so it acts only on paths through the change.
+
+Budgets
+-------
+
+The change itself is 35 cells of 243.98 um2 in both revisions: 8 decode
+gates, 3 state-machine gates, 16 OR gates (15 into ``hrdata`` and one
+into the state), the select flop, 4 tie cells and 4 revision gates. The
+85 MHz revision adds 174 swapped flops. 144 go from reset to set, and a
+set flop is two sites (2.50 um2) wider than its reset twin, while 30 go
+the other way, so the swaps add 285.27 um2. A swapped flop counts as
+resized, and as moved too where its wider twin needs other sites. Each
+revision's sign-off holds its ECO, counted from its 1.0 database, to
+twice what the change needs, which leaves room for the buffers and
+diodes that repair and routing add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - 81.84 MHz
+     - 85 MHz
+   * - changed cells
+     - 70 (2 x 35)
+     - 418 (2 x 35 + 2 x 174)
+   * - cell area
+     - 605,474.45 um2 (604,986.48 + 2 x 243.98)
+     - 606,177.62 um2 (605,404.38 + 2 x 243.98 + 285.27)
+
+The 85 MHz revision's two ECOs together, counted from the frozen base of
+run 18, stay within the 85 MHz change order's bounds of 2,015 cells and
+617,086.21 um2. Repair keeps its margins at least 5 ps under the start's
+worst slack (setup 0.10 ns, hold 0.13 ns at 81.84 MHz and 0.145 ns at
+85 MHz), because ends at the start's worst slack would otherwise be
+taken for misses.
+
 Memories
 ========
 

@@ -103,6 +103,12 @@ except = ["u_registers.read_select_q[50]*"]
 reason = "release 1.1 is a functional ECO on the routed 1.0 database: gates are added, flops swapped for the twin of their new reset value, and the identification word's select flop hangs on an existing leaf of the hclk tree"
 
 # change order
+# The change is the same 35 cells of 243.98 um2 as at 81.84 MHz, and 174 flops swapped for their twins,
+# which count as resized and, where a wider twin has to move, as moved too. Changed cells may be twice
+# the 35 and twice the 174, 418. Cell area may grow from the 1.0 revision's 605,404.38 um2 by twice the
+# added cells' area and by the twins' own growth (114 more set flops at 2.50 um2, 285.27 um2), to
+# 606,177.62 um2. Counted from the frozen base of run 18, the 85 MHz change order's 2,015 cells and
+# 617,086.21 um2 still bound both ECOs together.
 [[goal]]
 figure = "period_ns"
 max = 11.764
@@ -110,8 +116,8 @@ max = 11.764
 [[goal]]
 figure = "eco_cell_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 500
+max = 418
 
 [[goal]]
 figure = "cell_area_um2"
-max = 606500.00
+max = 606177.62

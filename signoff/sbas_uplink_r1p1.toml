@@ -97,6 +97,10 @@ except = ["u_registers.read_select_q[50]*"]
 reason = "release 1.1 is a functional ECO on the routed 1.0 database: gates are added, flops swapped for the twin of their new reset value, and the identification word's select flop hangs on an existing leaf of the hclk tree"
 
 # change order
+# The change is 35 cells of 243.98 um2 (decode, state and read-mux gates, the select flop, four tie cells
+# and four revision gates). Changed cells may be twice that, 70, to leave room for the buffers and diodes
+# that repair and routing add, and cell area may grow by twice the change's area from the 1.0 base's
+# 604,986.48 um2, to 605,474.45 um2.
 [[goal]]
 figure = "period_ns"
 max = 12.218
@@ -104,8 +108,8 @@ max = 12.218
 [[goal]]
 figure = "eco_cell_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 100
+max = 70
 
 [[goal]]
 figure = "cell_area_um2"
-max = 606000.00
+max = 605474.45
