@@ -115,6 +115,10 @@ ci:
 
 ci-function: model-selftest r1p1-sources
 	@status=0; \
+	for revision in $(R1P1_REVISIONS); do \
+	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p1/$$revision/src \
+	    SELFTEST_OUT=build/r1p1/$$revision/model_selftest || status=1; \
+	done; \
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci \
 	  || status=1; \
 	signoff run signoff/sbas_uplink_r1p1.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
@@ -142,16 +146,20 @@ picture: $(PICTURE_DEF)
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
 
 # reference model self-test
-# Hand-worked cases for the bit-exact model that the testbench compares against, run in Verilator.
+# Hand-worked cases for the bit-exact model that the testbench compares against, run in Verilator. A
+# patched copy of the sources runs with SELFTEST_SOURCES set to its folder.
+SELFTEST_SOURCES ?= .
+SELFTEST_OUT ?= build/model_selftest
+
 .PHONY: model-selftest
 model-selftest:
-	@mkdir -p build/model_selftest
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir build/model_selftest/obj \
-	  --top-module model_selftest rtl/sbas_pkg.sv model/sbas_model_pkg.sv tb/model_selftest.sv \
-	  > build/model_selftest/build.log 2>&1 || { tail -20 build/model_selftest/build.log; exit 1; }
-	build/model_selftest/obj/Vmodel_selftest > build/model_selftest/run.log 2>&1; status=$$?; \
-	  grep -E '^(FAIL|model_selftest:)' build/model_selftest/run.log | tail -20; \
-	  test $$status -eq 0 && grep -qE '^model_selftest: [0-9]+ passed, 0 failed' build/model_selftest/run.log
+	@mkdir -p $(SELFTEST_OUT)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --Mdir $(SELFTEST_OUT)/obj \
+	  --top-module model_selftest $(addprefix $(SELFTEST_SOURCES)/,rtl/sbas_pkg.sv model/sbas_model_pkg.sv tb/model_selftest.sv) \
+	  > $(SELFTEST_OUT)/build.log 2>&1 || { tail -20 $(SELFTEST_OUT)/build.log; exit 1; }
+	$(SELFTEST_OUT)/obj/Vmodel_selftest > $(SELFTEST_OUT)/run.log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|model_selftest:)' $(SELFTEST_OUT)/run.log | tail -20; \
+	  test $$status -eq 0 && grep -qE '^model_selftest: [0-9]+ passed, 0 failed' $(SELFTEST_OUT)/run.log
 
 # testbench in the simulator
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
