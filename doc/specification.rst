@@ -136,7 +136,7 @@ acknowledge. Each crossing is bounded by ``set_max_delay
      - ``test_mode`` = 1, ``scan_en`` = 1
      - both 40 ns
    * - ``capture``
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1
      - both 40 ns
 
 Timing budgets
@@ -151,6 +151,44 @@ pin register and nothing else in its first cycle. The AHB inputs and
 outputs keep 10 ns of the 20 ns bus period on each side. These budgets
 hold in every mode, and in ``shift`` and ``capture`` every other port is
 held to 40% and 45% of 40 ns.
+
+Sign-off times ``scan_en`` in ``capture``, which leaves it free of case
+analysis. It gets the test-mode input budget on each scan clock, at most
+16 ns (40% of 40 ns) and at least 0 ns after the mean register clock
+arrival of ``core_clk`` and of ``hclk``, so its edges into the scan muxes
+and the clock gates' test enables are checked for setup and hold. The two
+scan clocks are asynchronous, so each budget is held for hold only at the
+scan enables of its own clock, as for the register crossings. The
+capture-mode timing runs of release 1.1 on the two 1.0 layouts gave the
+same worst ``scan_en`` paths, and left every mode's worst slack as
+released:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Endpoint
+     - Slack
+   * - setup
+     - slow
+     - ``u_loop.g_band[1].u_trk_carrier_word.u_clock_gate.u_cell/SCE``
+     - +17.249 ns
+   * - hold, ``core_clk``
+     - fast
+     - ``u_bridge.staging_q[538]$_DFF_P_/SCE``
+     - +0.313 ns
+   * - hold, ``hclk``
+     - fast
+     - ``u_registers.u_l1_shadows.u_trk_code_rate.value_q[1]$_DFF_PN1_/SCE``
+     - +0.315 ns
+
+The flow's own constraints bound ``scan_en`` another way, with an input
+delay of 40% of the functional ``core_clk`` period and a 10 ns crossing
+bound into the ``hclk`` registers. That bound still misses in every route
+report of the 1.0 layouts (-0.319 ns, TNS -264 ns in the base's route
+report). The 1.0 flow is frozen, so the miss stays listed as open until a
+base is laid out again.
 
 The phase accumulators advance every cycle and can't be split, so each
 48-bit NCO add must close in one cycle at the slow corner. The NCO to
