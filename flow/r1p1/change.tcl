@@ -511,9 +511,15 @@ proc cell_neighbours {inst} {
 
 set new_names {}
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
+# The select flop stands beside its neighbour on the same clock leaf instead, so that the leaf's wire
+# stays short. Placed beside its loads, it stretched the leaf to 373 ps of clock slew at the typical corner.
 set places {}
+set neighbour_box [$neighbour getBBox]
+dict set places [$select getName] [list [expr {([$neighbour_box xMin] + [$neighbour_box xMax]) / 2}] \
+                                        [expr {([$neighbour_box yMin] + [$neighbour_box yMax]) / 2}]]
 for {set round 0} {$round < 12} {incr round} {
     foreach inst $new_cells {
+        if {$inst eq $select} continue
         set xs {}
         set ys {}
         foreach term [cell_neighbours $inst] {
