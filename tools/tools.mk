@@ -122,7 +122,8 @@ $(EQUIV_OUT)/pass: $(EQUIV_OUT)/inputs.sha256
 
 # testbench in the simulator
 # Every run of design.json's bench, four-state, from the kit's cell and SRAM models.
-SIM_BENCH = $(SIM_RUN) -f tb/kit.f -f tb/files.f --top sbas_uplink_tb --timescale 1ns/1ps --seed 1
+SIM_FILES ?= tb/files.f
+SIM_BENCH = $(SIM_RUN) -f tb/kit.f -f $(SIM_FILES) --top sbas_uplink_tb --timescale 1ns/1ps --seed 1
 
 # scan shift and reset checks
 # The scan check gives the kit's flops a unit delay. In a zero-delay netlist a flop behind a clock gate
