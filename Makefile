@@ -162,14 +162,17 @@ model-selftest:
 	  test $$status -eq 0 && grep -qE '^model_selftest: [0-9]+ passed, 0 failed' $(SELFTEST_OUT)/run.log
 
 # testbench in the simulator
+# A patched copy runs with its own file list, core period and folder (SIM_FILES, SIM_PERIOD, SIM_OUT).
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace("+test=", "") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_PERIOD ?= 12.218
+SIM_OUT ?= build/sim
 
 .PHONY: sim
 sim:
-	@mkdir -p build/sim
+	@mkdir -p $(SIM_OUT)
 	@status=0; for run in $(BENCH_RUNS); do \
-	  $(SIM_BENCH) +test=$$run +period_ns=12.218 > build/sim/$$run.log 2>&1; code=$$?; \
-	  if [ $$code -eq 0 ] && [ "$$(tail -n 20 build/sim/$$run.log | grep -c '^BENCH PASS')" -eq 1 ]; then echo "$$run: pass"; \
+	  $(SIM_BENCH) +test=$$run +period_ns=$(SIM_PERIOD) > $(SIM_OUT)/$$run.log 2>&1; code=$$?; \
+	  if [ $$code -eq 0 ] && [ "$$(tail -n 20 $(SIM_OUT)/$$run.log | grep -c '^BENCH PASS')" -eq 1 ]; then echo "$$run: pass"; \
 	  else echo "$$run: FAIL (exit $$code)"; status=1; fi; \
 	done; exit $$status
 

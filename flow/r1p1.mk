@@ -24,7 +24,7 @@ R1P1_TIMING_CORNERS := slow typical fast
 R1P1_STARTS := eco/starts.sha256
 
 .PHONY: r1p1 r1p1-sources r1p1-starts-check $(R1P1_REVISIONS:%=r1p1-%) $(R1P1_REVISIONS:%=r1p1-synth-%) \
-        $(R1P1_REVISIONS:%=r1p1-equivalence-%)
+        $(R1P1_REVISIONS:%=r1p1-sim-%) $(R1P1_REVISIONS:%=r1p1-equivalence-%)
 
 r1p1: $(R1P1_REVISIONS:%=r1p1-%)
 r1p1-sources: $(R1P1_REVISIONS:%=build/r1p1/%/src/design.json)
@@ -59,6 +59,13 @@ build/r1p1/$(1)/src/design.json: build/r1p1/$(1)/sources.sha256
 # Synthesis of the copy runs in a make of its own, whose SYNTH_OUT owns the netlist's rule.
 r1p1-synth-$(1): build/r1p1/$(1)/src/design.json
 	@$$(MAKE) --no-print-directory synth DESIGN_JSON=$$< SYNTH_OUT=build/r1p1/$(1)/synth
+
+# the copy's bench in the four-state simulator, at the copy's core period
+r1p1-sim-$(1): build/r1p1/$(1)/src/design.json
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  $$< > build/r1p1/$(1)/files.f
+	@$$(MAKE) --no-print-directory sim SIM_FILES=build/r1p1/$(1)/files.f SIM_OUT=build/r1p1/$(1)/sim \
+	  SIM_PERIOD=$$$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $$<)
 
 r1p1-equivalence-$(1): build/r1p1/$(1)/change/sbas_uplink.v
 	@$$(MAKE) --no-print-directory equivalence DESIGN_JSON=build/r1p1/$(1)/src/design.json \
