@@ -44,7 +44,7 @@
      shadow[(CODE_CONFIG + 'h80) / 4] = {8'h0, 8'd2, 2'b0, 14'd10230};
      shadow[(MOD_CODE_INIT + 'h80) / 4] = 32'h1FFF_1FFF;
      shadow[(TRK_CODE_INIT + 'h80) / 4] = 32'h1FFF;
-@@ -2512,6 +2517,55 @@
+@@ -2512,6 +2517,58 @@
      join
    endtask
  
@@ -77,6 +77,9 @@
 +    real chips;
 +    real rate;
 +
++    // The modulators start on message slot 0, which this run has not written for L1. Written, it keeps
++    // the model's samples known in a four-state simulation.
++    write_slot(0, 0, 17);
 +    write_shadow(CONTROL, ALL_UNITS);
 +    write_apply();
 +    single_strobe(core_edges + 30);
@@ -100,7 +103,7 @@
    task automatic run_short_bus_reset();
      localparam int CUT_BYTE = 32 * 7 + 3;
      localparam int NEXT_BYTE = 32 * 7 + 17;
-@@ -2526,6 +2580,9 @@
+@@ -2526,6 +2583,9 @@
      string name;
  
      power_up();
@@ -110,7 +113,7 @@
      write_slot(0, 7, 17);
      for (int slot = 0; slot < 3; slot++)
        write_slot(1, slot, 17);
-@@ -2597,6 +2654,19 @@
+@@ -2597,6 +2657,19 @@
      for (int slot = 0; slot < 3; slot++)
        compare_slot(1, slot, -1);
      bus_check(SLOT_READY_L1);
