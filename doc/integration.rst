@@ -10,32 +10,46 @@ provide.
 Revisions
 =========
 
-Both revisions have the same RTL, outline, pins, macros, power grid and
-clock tree. The 85 MHz revision is the 81.84 MHz one after a timing ECO
-round, which resized 3 cells, added 110 hold buffers, moved 1 cell and
-rerouted their nets. Its Liberty views and SPEF therefore differ, and its
+Both revisions have the same outline, pins, macros, power grid and clock
+tree. The 85 MHz revision is the 81.84 MHz one after a timing ECO round,
+which resized 3 cells, added 110 hold buffers, moved 1 cell and rerouted
+their nets. Its Liberty views and SPEF therefore differ, and its
 constraints differ only in the core period.
+
+Release 1.1 is a functional ECO on both routed 1.0 databases. It adds a
+read-only ``IDENTIFICATION`` word at 0x188, and makes the 85 MHz
+revision reset its code rates to the nominal rates at 85.0 MHz. Software
+should read the word first, because every rate word counts per core
+clock cycle and so depends on the revision.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ``core_clk``
+     - ``IDENTIFICATION``
+     - Code rates at reset (L1, L5)
      - Views (``make handoff``)
      - Constraints
-   * - base
-     - 81.84 MHz, 12.218 ns
-     - ``build/handoff/base/``
+   * - 1.1, 81.84 MHz
+     - 12.218 ns
+     - 0x5BA50500
+     - 0x03333333, 0x20000000
+     - ``build/handoff/r1p1-base/``
      - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
-   * - ECO
-     - 85.0 MHz, 11.764 ns
-     - ``build/handoff/eco85/``
+   * - 1.1, 85.0 MHz
+     - 11.764 ns
+     - 0x5BA50501
+     - 0x0314BEBB, 0x1ECF734A
+     - ``build/handoff/r1p1-eco85/``
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
-A chip must use the views and constraints of the revision it places.
-Both revisions are signed off in release 1.0, which is commit
-``2ccdbda`` (run 21 in ``runs/``), and ``make handoff`` on a build of
-that commit writes the views of both.
+In release 1.0 (commit ``2ccdbda``, run 21 in ``runs/``) a read of 0x188
+gives ERROR in both revisions, and the 85 MHz revision resets to the
+81.84 MHz rates (1.0625 and 10.625 Mchip/s there). ``make handoff-r1p0``
+on a build of that commit writes its views into ``build/handoff/base/``
+and ``build/handoff/eco85/``. A chip must use the views and constraints
+of the revision and release it places.
 
 Clocks and resets
 =================
@@ -101,7 +115,13 @@ Test
 Scan has 32 chains of at most 400 flops (``scan_in[i]`` to
 ``scan_out[i]``), each within one clock domain, shifted with ``scan_en``
 high and ``test_mode`` high at 25 MHz. ``scan_out`` is 0 while
-``test_mode`` is 0. The clock gates' test enables follow ``scan_en``.
+``test_mode`` is 0. The clock gates' test enables follow ``scan_en``. In
+release 1.1 chain 4 holds 288 flops, with the identification word's
+select flop at its end, and the ECO stage writes the chain table of each
+revision beside its layout (``scan_chains.tsv``). ``scan_en`` must
+arrive within 16 ns (40% of the 40 ns test period) of either scan clock
+and must not change within the hold time at the scan muxes, which the
+capture mode's constraints give.
 
 Views
 =====

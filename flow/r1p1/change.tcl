@@ -350,7 +350,31 @@ dict for {name master} $reference_cells {
 if {[llength $select_instance] != 1} { error "the reference names $select_register [llength $select_instance] times" }
 set select [add_cell [[$neighbour getMaster] getName] [database_name [lindex $select_instance 0]]]
 set select_q [add_net [database_name $select_register]]
-foreach pin_name {CLK RESET_B SCE} { attach $select $pin_name [[pin $neighbour $pin_name] getNet] }
+# clock leaf
+# The flop takes the leaf of its neighbour's tree, near the neighbour, that has the fewest sinks. The
+# neighbour's own leaf had four sinks at 150 ps of clock slew at the typical corner, and one more sink
+# took it to 189 ps.
+set leaf_pattern [regsub {_\d+_} [[[pin $neighbour CLK] getNet] getName] {_*_}]
+lassign [[[pin $neighbour CLK] getInst] getLocation] neighbour_x neighbour_y
+set leaf ""
+foreach net [$block getNets] {
+    if {![string match $leaf_pattern [$net getName]]} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {abs($x - $neighbour_x) + abs($y - $neighbour_y)}]
+    if {$distance > [dbu $clock_leaf_reach]} continue
+    set key [list [llength [net_loads $net]] $distance]
+    if {$leaf eq "" || [lindex $key 0] < [lindex $leaf 1 0] ||
+        ([lindex $key 0] == [lindex $leaf 1 0] && $distance < [lindex $leaf 1 1])} {
+        set leaf [list $net $key [$driver getInst]]
+    }
+}
+if {$leaf eq ""} { error "no leaf of $leaf_pattern within $clock_leaf_reach um of [$neighbour getName]" }
+lassign $leaf leaf_net - leaf_driver
+puts "select flop on [$leaf_net getName]: [lindex $leaf 1 0] sinks, driver [$leaf_driver getName]"
+attach $select CLK $leaf_net
+foreach pin_name {RESET_B SCE} { attach $select $pin_name [[pin $neighbour $pin_name] getNet] }
 attach $select D $take
 attach $select Q $select_q
 
@@ -388,7 +412,7 @@ proc scan_path {net tail depth} {
 }
 
 set chains [read_table $eco_chains]
-set neighbour_clock [[pin $neighbour CLK] getNet]
+set neighbour_clock $leaf_net
 lassign [$neighbour getLocation] neighbour_x neighbour_y
 set best ""
 foreach row $chains {
@@ -511,10 +535,10 @@ proc cell_neighbours {inst} {
 
 set new_names {}
 foreach inst $new_cells { dict set new_names [$inst getName] 1 }
-# The select flop stands beside its neighbour on the same clock leaf instead, so that the leaf's wire
-# stays short. Placed beside its loads, it stretched the leaf to 373 ps of clock slew at the typical corner.
+# The select flop stands beside its clock leaf's driver instead, so that the leaf's wire stays short.
+# Placed beside its loads, it stretched its leaf to 373 ps of clock slew at the typical corner.
 set places {}
-set neighbour_box [$neighbour getBBox]
+set neighbour_box [$leaf_driver getBBox]
 dict set places [$select getName] [list [expr {([$neighbour_box xMin] + [$neighbour_box xMax]) / 2}] \
                                         [expr {([$neighbour_box yMin] + [$neighbour_box yMax]) / 2}]]
 for {set round 0} {$round < 12} {incr round} {

@@ -8,6 +8,8 @@ set identification_size 2
 set identification_word 0x5BA50500
 set select_register {u_registers.read_select_q[50]}
 set select_neighbour {u_registers.read_select_q[49]}
+# The select flop's clock leaf is looked for within this distance of the neighbour, in um.
+set clock_leaf_reach 60.0
 set revision_tie {u_registers.g_revision[%d].u_tie}
 set revision_gate {u_registers.g_revision[%d].u_gate}
 
