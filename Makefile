@@ -416,13 +416,19 @@ define own_checks
 endef
 
 .PHONY: signoff signoff-r1p0
+# The two 1.1 sign-offs run side by side, each with half the threads, and print their logs in turn.
+SIGNOFF_SIDE_THREADS := 7
+
 signoff: r1p1
 	@mkdir -p build/signoff_steps
 	@status=0; \
 	$(call r1p1_checks,base) \
-	signoff run $(R1P1_SIGNOFF_base) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(call r1p1_checks,eco85) \
-	signoff run $(R1P1_SIGNOFF_eco85) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(R1P1_SIGNOFF_base) -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_steps/r1p1_base.log 2>&1 & \
+	base_pid=$$!; \
+	signoff run $(R1P1_SIGNOFF_eco85) -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_steps/r1p1_eco85.log 2>&1 || status=1; \
+	wait $$base_pid || status=1; \
+	cat build/signoff_steps/r1p1_base.log build/signoff_steps/r1p1_eco85.log; \
 	exit $$status
 
 signoff-r1p0: finish eco85
