@@ -36,3 +36,41 @@ sbas_uplink_eco85,synth_cells,40500
 sbas_uplink_eco85,timed_endpoints,93818
 sbas_uplink_eco85,uplink_latency_mismatch_cycles,0
 sbas_uplink_eco85,wire_length_um,2.71681e+06
+sbas_uplink_eco85_r1p1,bench_loop_cycles,523
+sbas_uplink_eco85_r1p1,bench_uplink_latency_l1_cycles,11
+sbas_uplink_eco85_r1p1,bench_uplink_latency_l5_cycles,11
+sbas_uplink_eco85_r1p1,bench_uplink_samples_per_cycle,1
+sbas_uplink_eco85_r1p1,cell_area_um2,606044
+sbas_uplink_eco85_r1p1,core_area_um2,2.60054e+06
+sbas_uplink_eco85_r1p1,die_area_um2,2.65797e+06
+sbas_uplink_eco85_r1p1,eco_cell_changes,304
+sbas_uplink_eco85_r1p1,excepted_endpoints,17852
+sbas_uplink_eco85_r1p1,exceptions,13
+sbas_uplink_eco85_r1p1,hold_slack_ns,0.146123
+sbas_uplink_eco85_r1p1,max_delays_ns,10
+sbas_uplink_eco85_r1p1,period_ns,11.764
+sbas_uplink_eco85_r1p1,power_mw,66.2413
+sbas_uplink_eco85_r1p1,setup_slack_ns,0.136262
+sbas_uplink_eco85_r1p1,synth_cells,40846
+sbas_uplink_eco85_r1p1,timed_endpoints,105121
+sbas_uplink_eco85_r1p1,uplink_latency_mismatch_cycles,0
+sbas_uplink_eco85_r1p1,wire_length_um,2.73133e+06
+sbas_uplink_r1p1,bench_loop_cycles,523
+sbas_uplink_r1p1,bench_uplink_latency_l1_cycles,11
+sbas_uplink_r1p1,bench_uplink_latency_l5_cycles,11
+sbas_uplink_r1p1,bench_uplink_samples_per_cycle,1
+sbas_uplink_r1p1,cell_area_um2,605317
+sbas_uplink_r1p1,core_area_um2,2.60054e+06
+sbas_uplink_r1p1,die_area_um2,2.65797e+06
+sbas_uplink_r1p1,eco_cell_changes,46
+sbas_uplink_r1p1,excepted_endpoints,17852
+sbas_uplink_r1p1,exceptions,13
+sbas_uplink_r1p1,hold_slack_ns,0.137327
+sbas_uplink_r1p1,max_delays_ns,10
+sbas_uplink_r1p1,period_ns,12.218
+sbas_uplink_r1p1,power_mw,64.5025
+sbas_uplink_r1p1,setup_slack_ns,0.530667
+sbas_uplink_r1p1,synth_cells,40517
+sbas_uplink_r1p1,timed_endpoints,105121
+sbas_uplink_r1p1,uplink_latency_mismatch_cycles,0
+sbas_uplink_r1p1,wire_length_um,2.7236e+06
