@@ -20,6 +20,13 @@ Release 1.0 is commit ``2ccdbda`` (run 21, ``014-release.rst``). One
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of it
 rebuilt both revisions and signed off both configurations.
 
+Release 1.1 is commit ``3f20c8f`` (runs 25 and 26, ``016-release11.rst``):
+a functional ECO on both routed 1.0 databases (runs 22 to 24,
+``015-r1p1-eco.rst``), recorded by ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of ``e6832d6`` and passed with ``signoff run
+--release`` at ``3f20c8f``. Rows 22 to 26 are at each revision's own
+period, 12.218 and 11.764 ns.
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
@@ -264,3 +271,50 @@ run 16's database.
      - 0
      - 604,986 and 605,404
      - `014-release.rst <014-release.rst>`_
+   * - 22
+     - 1.1 ECO stage on the 81.84 MHz 1.0 database
+     - +0.531
+     - 0
+     - +0.137
+     -
+     - 0
+     - 605,317
+     - `015-r1p1-eco.rst <015-r1p1-eco.rst>`_
+   * - 23
+     - 1.1 ECO stage on the 85 MHz 1.0 database
+     - +0.136
+     - 0
+     - +0.146
+     -
+     - 0
+     - 606,044
+     - `015-r1p1-eco.rst <015-r1p1-eco.rst>`_
+   * - 24
+     - ``scan_en`` timed in ``capture`` on both 1.0 databases, timing
+       checks of sign-off only
+     - (sign-off +0.531 and +0.136; ``scan_en`` setup +17.249)
+     - 0
+     - (``scan_en`` hold +0.313)
+     -
+     -
+     - 604,986 and 605,404
+     - `015-r1p1-eco.rst <015-r1p1-eco.rst>`_
+   * - 25
+     - release 1.1 record: clean checkout, 1.0 rebuilt identical, both ECO
+       stages, own checks, whole sign-off of both with ``--record``
+     - base (sign-off +0.531), 85 MHz (sign-off +0.136)
+     - 0
+     - base (sign-off +0.137), 85 MHz (sign-off +0.146)
+     -
+     - 0
+     - 605,317 and 606,044
+     - `016-release11.rst <016-release11.rst>`_
+   * - 26
+     - release 1.1: ``signoff run --release`` of both on run 25's build
+     - the same as run 25
+     - 0
+     - the same as run 25
+     -
+     - 0
+     - 605,317 and 606,044
+     - `016-release11.rst <016-release11.rst>`_
