@@ -96,10 +96,10 @@ clean-layout:
 # The function checks and the layout run side by side. The layout ends with equivalence, the early
 # sign-off on the placed DEF and the floorplan check, and the committed power feed points must match the
 # outline just built. The 1.0 sources are frozen, so their coverage and mutants can no longer change: the
-# bench runs on the 1.0 design and on both 1.1 copies, and coverage and mutants run on the 85 MHz copy,
-# which holds both changes of release 1.1.
+# bench runs on the 1.0 design and on both 1.2 copies, and coverage and mutants run on the 85 MHz 1.2 copy,
+# which holds all three patches.
 SIGNOFF_CI_CHECKS ?= lock,design,bench
-SIGNOFF_CI_ECO85_R1P1_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_ECO85_R1P2_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 6
 
 .PHONY: ci ci-function ci-layout signoff-early power-sources-check picture
@@ -113,18 +113,18 @@ ci:
 	echo "function checks: exit $$function_status, layout checks: exit $$layout_status"; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
-ci-function: model-selftest r1p1-sources
+ci-function: model-selftest r1p2-sources
 	@status=0; \
-	for revision in $(R1P1_REVISIONS); do \
-	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p1/$$revision/src \
-	    SELFTEST_OUT=build/r1p1/$$revision/model_selftest || status=1; \
+	for revision in $(R1P2_REVISIONS); do \
+	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p2/$$revision/src \
+	    SELFTEST_OUT=build/r1p2/$$revision/model_selftest || status=1; \
 	done; \
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci \
 	  || status=1; \
-	signoff run signoff/sbas_uplink_r1p1.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
-	  --out build/signoff_ci_r1p1 || status=1; \
-	signoff run signoff/sbas_uplink_eco85_r1p1.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_R1P1_CHECKS) \
-	  --out build/signoff_ci_eco85_r1p1 || status=1; \
+	signoff run signoff/sbas_uplink_r1p2.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	  --out build/signoff_ci_r1p2 || status=1; \
+	signoff run signoff/sbas_uplink_eco85_r1p2.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_R1P2_CHECKS) \
+	  --out build/signoff_ci_eco85_r1p2 || status=1; \
 	exit $$status
 
 ci-layout: place check-floorplan equivalence signoff-early power-sources-check
@@ -239,13 +239,13 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each revision gets its own folder. make handoff writes the views of release 1.1, and handoff-r1p0 those
-# of release 1.0. Each corner's timing view and extraction come from a session of
+# Each revision gets its own folder. make handoff writes the views of release 1.2, handoff-r1p1 those of
+# release 1.1 and handoff-r1p0 those of release 1.0. Each corner's timing view and extraction come from a session of
 # their own, and each mode's SDC is written out flat with the clocks propagated. The Liberty views are
 # written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
-HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85
+HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85
 HANDOFF_FOLDER_base := build/final
 HANDOFF_SDC_base := constraints
 HANDOFF_FOLDER_eco85 = build/eco85/$(ECO85_LAST)
@@ -254,15 +254,22 @@ HANDOFF_FOLDER_r1p1-base := build/r1p1/base/change
 HANDOFF_SDC_r1p1-base := constraints
 HANDOFF_FOLDER_r1p1-eco85 := build/r1p1/eco85/change
 HANDOFF_SDC_r1p1-eco85 := constraints/eco85
+HANDOFF_FOLDER_r1p2-base := build/r1p2/base/change
+HANDOFF_SDC_r1p2-base := constraints
+HANDOFF_FOLDER_r1p2-eco85 := build/r1p2/eco85/change
+HANDOFF_SDC_r1p2-eco85 := constraints/eco85
 
-.PHONY: handoff handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
-handoff: handoff-r1p1-base handoff-r1p1-eco85
+.PHONY: handoff handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: handoff-r1p2-base handoff-r1p2-eco85
+handoff-r1p1: handoff-r1p1-base handoff-r1p1-eco85
 handoff-r1p0: handoff-base handoff-eco85
 
 handoff-base: build/final/sbas_uplink.gds
 handoff-eco85: eco85
 handoff-r1p1-base: r1p1-base
 handoff-r1p1-eco85: r1p1-eco85
+handoff-r1p2-base: r1p2-base
+handoff-r1p2-eco85: r1p2-eco85
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	@rm -rf build/handoff/$* && mkdir -p build/handoff/$*
@@ -397,10 +404,10 @@ test-timing-classes:
 	tests/cases/timing_classes_check.sh $(SIGNOFF_OUT) build/tests/timing_classes
 
 # sign-off
-# make signoff builds both revisions of release 1.1 (and with them the 1.0 databases, which must come out
-# as released), runs the project's own checks on each final netlist and layout, then the whole sign-off of
-# each 1.1 configuration. signoff-r1p0 does the same for release 1.0. Every step runs even when an
-# earlier one fails, and the target fails if any of them did.
+# make signoff builds both revisions of release 1.2 (and with them the 1.0 and 1.1 databases, which must
+# come out as recorded), runs the project's own checks on each final netlist and layout, then the whole
+# sign-off of each 1.2 configuration. signoff-r1p1 and signoff-r1p0 do the same for releases 1.1 and 1.0.
+# Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_THREADS := 8
 SIGNOFF_FLAGS ?=
 
@@ -415,21 +422,29 @@ define own_checks
 	  || { echo "$(1) floorplan check: FAIL"; status=1; };
 endef
 
-.PHONY: signoff signoff-r1p0
-# The two 1.1 sign-offs run side by side, each with half the threads, and print their logs in turn.
+.PHONY: signoff signoff-r1p1 signoff-r1p0
+# The two sign-offs of a release run side by side, each with half the threads, and print their logs in turn.
 SIGNOFF_SIDE_THREADS := 7
 
-signoff: r1p1
+# release, its revisions' own checks, its configurations
+define release_signoff
 	@mkdir -p build/signoff_steps
 	@status=0; \
-	$(call r1p1_checks,base) \
-	$(call r1p1_checks,eco85) \
-	signoff run $(R1P1_SIGNOFF_base) -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_steps/r1p1_base.log 2>&1 & \
+	$(call $(1)_checks,base) \
+	$(call $(1)_checks,eco85) \
+	signoff run $(2) -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_steps/$(1)_base.log 2>&1 & \
 	base_pid=$$!; \
-	signoff run $(R1P1_SIGNOFF_eco85) -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_steps/r1p1_eco85.log 2>&1 || status=1; \
+	signoff run $(3) -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAGS) > build/signoff_steps/$(1)_eco85.log 2>&1 || status=1; \
 	wait $$base_pid || status=1; \
-	cat build/signoff_steps/r1p1_base.log build/signoff_steps/r1p1_eco85.log; \
+	cat build/signoff_steps/$(1)_base.log build/signoff_steps/$(1)_eco85.log; \
 	exit $$status
+endef
+
+signoff: r1p2
+	$(call release_signoff,r1p2,$(R1P2_SIGNOFF_base),$(R1P2_SIGNOFF_eco85))
+
+signoff-r1p1: r1p1
+	$(call release_signoff,r1p1,$(R1P1_SIGNOFF_base),$(R1P1_SIGNOFF_eco85))
 
 signoff-r1p0: finish eco85
 	@mkdir -p build/signoff_steps
@@ -444,3 +459,4 @@ signoff-r1p0: finish eco85
 
 include flow/eco85.mk
 include flow/r1p1.mk
+include flow/r1p2.mk
