@@ -300,3 +300,62 @@ change order, whose text already carries their fixes.
      - CI runs the bench on the 1.0 design and both 1.1 copies, and
        coverage and mutants on the 85 MHz copy, which holds both changes.
      - ``make ci``
+
+The 1.2 change order
+====================
+
+The change order of release 1.2 was reviewed before any of it was built,
+by working cases through it against the requirements and the released
+repository. Its text already carries the fixes of these four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 26
+     - moderate
+     - The macro gate's test enable taken from the ``scan_en`` port net
+       leaves the port meeting logic without its input buffer, which
+       fails sign-off's ``port_buffers``, as the first trial of run 22
+       did for the 1.1 select flop.
+     - The stage takes ``scan_en`` from the buffered net on the same
+       wrapper's pin-register gate and stops if that net is the port's.
+       The test enable itself is tied low; ``scan_en`` reaches the
+       enable's NOR.
+     - the ``electrical`` check of both 1.2 sign-offs (run 29)
+   * - 27
+     - moderate
+     - Stopping the macro in shift through the gate's test enable does
+       not work: the test enable can only force the clock on.
+     - The enable is the NOR of the chip select flop (active low) and
+       ``scan_en``, and the test enable is tied low. In capture
+       ``scan_en`` is 0 and the enable comes from the scan flop alone.
+     - the stage's construction and the reference netlist, which has the
+       same NOR. Both equivalence proofs hold ``scan_en`` at 0, so no
+       check proves the stop in shift itself.
+   * - 28
+     - moderate
+     - The 1.1 stage timed slow and fast only, while the gate's delay
+       (about 0.18 ns at the typical corner) meets +0.227 ns of typical
+       hold at the macros' inputs.
+     - The 1.2 stage reads all three corners with their own parasitics,
+       takes the gate's clock from upstream of the macro's 1.1 leaf
+       buffer where that keeps the typical arrival nearer to 1.1's, and
+       reports each macro's clock arrival and slacks at every corner
+       before and after.
+     - ``build/r1p2/*/start_macros.tsv`` and ``change/macros.tsv`` of
+       each stage, and the slack check of both 1.2 sign-offs (run 29)
+   * - 29
+     - minor
+     - A mutant that holds a macro gate open changes only the macro's
+       clock while it is deselected, which sign-off sets aside; a
+       pending row for it would fail nothing and must not stand.
+     - No pending row is written for such mutants. The run record names
+       the mutants that sign-off set aside and gives the reason for any
+       survivor.
+     - the mutants check of the 85 MHz 1.2 copy in CI and in run 29

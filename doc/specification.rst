@@ -339,6 +339,127 @@ worst slack (setup 0.10 ns, hold 0.13 ns at 81.84 MHz and 0.145 ns at
 85 MHz), because ends at the start's worst slack would otherwise be
 taken for misses.
 
+Release 1.2 change order
+========================
+
+Release 1.2 recovers power in both shipped revisions, as an ECO on their
+routed 1.1 databases. The macros' Liberty charges 13.81 pJ (512x32) and
+9.39 pJ (1024x8) on each edge of ``clk0``, selected or not, and in 1.1
+each wrapper clocked its macro with the ungated core clock. That was
+12.11 mW of the 64.50 mW of the 81.84 MHz revision and 12.58 mW of the
+66.24 mW of the 85 MHz one, on the workload at the typical corner, while
+a history macro is selected a few cycles in each epoch and a message
+macro more rarely.
+
+The change
+----------
+
+Each SRAM wrapper clocks its macro's ``clk0`` through a clock gate of
+its own (``u_gate_macro``, the ``clock_gate`` wrapper around
+``sdlclkp``). The macro samples its pins at a rising edge and reads or
+writes at the falling edge after it, so the gate passes a cycle only
+when the chip select that the macro samples at its rising edge is
+active: its enable is the registered chip select, which the gate's
+latch holds through the high phase, and the falling edge comes with the
+passed pulse. Pin registers, read capture, port 1 and everything else
+stay as they are, and nothing changes at the ports or registers, so the
+model, the bench and the 1.1 patches stand.
+
+In scan shift the macro stops. Its enable is the NOR of the chip select
+flop (active low) and ``scan_en``, and the gate's test enable is tied
+low, because a test enable can only force the clock on. In 1.1 the
+macro kept its clock in shift and took the random accesses that the
+shifting chip select, write enable and address gave it: a write on
+about every other shift cycle, which cost shift power and scrambled the
+memories for nothing that the test observes. In capture ``scan_en`` is
+0 and the enable comes from the chip select scan flop alone, so capture
+stays deterministic. Both equivalence proofs hold ``scan_en`` at 0, so
+the stop in shift rests on the construction below and on the reference
+netlist, which has the same NOR; no check proves it.
+
+How it is made
+--------------
+
+Releases 1.0 and 1.1 stay buildable and unchanged. Two builds of the 1.1
+stages from clean agreed byte for byte, and ``eco/r1p1_finals.sha256``
+holds the hashes of their final DEFs, which the build checks before a
+1.2 stage starts. The RTL change is ``eco/macro_clocks/rtl.patch``,
+applied after the 1.1 patches to each revision's copy, whose synthesis
+is the reference netlist.
+
+One stage per revision (``flow/r1p2/``) makes the change by query on
+the routed 1.1 database, timed at the slow, typical and fast corners,
+each with the parasitics extracted from the 1.1 layout at that corner.
+For each macro it adds the gate, the NOR and a tie cell for the test
+enable, placed at the macro's edge level with ``clk0`` and legalized
+with every unchanged cell locked, so no clock-tree cell moves. The NOR
+takes ``scan_en`` from the buffered net on the same wrapper's
+pin-register gate, and the stage stops if that net is the port's own.
+Only nets whose pins changed are rerouted. Repair runs at the revision's
+own period with setup and hold margins of 0.10 ns, capped 5 ps under
+the start's worst slack at each corner, so it acts only on paths of the
+change and of the macros' pins. Antennas are repaired and the layout
+filled; no flop is added or removed, so the 1.1 chain tables stand.
+
+The gate's clock comes from the net that clocks the macro in 1.1. Each
+macro has a leaf buffer of its own, which drives only ``clk0``. Taking
+the gate's clock from the net in front of that buffer would keep the
+macro's clock at the typical corner within 0.03 to 0.04 ns of its 1.1
+arrival (estimate), against 0.14 to 0.15 ns from the 1.1 net, but it
+leaves the leaf buffer with no sink. Sign-off's frozen clock tree then
+counts the six buffers as removed, which is what a trial of the stage
+showed (run 28). The stage times both ways for every macro and records
+them (``clock_source.tsv``); the upstream way is open only where the
+1.1 net keeps another sink, which none does. The later clock takes as
+much hold from the macros' inputs, and hold repair restores it.
+
+Timing
+------
+
+The stage's timing step reports each macro's ``clk0`` arrival and the
+worst slack of its read data (setup), its inputs' setup and its inputs'
+hold at each corner, before and after (``start_macros.tsv`` and
+``change/macros.tsv``). The SRAM figures rest on a typical-only view
+and are estimates. Worst over the six macros, from run 29:
+
+RELEASE12_TIMING_TABLE
+
+Budgets
+-------
+
+The change is 18 cells of 157.65 um2 in both revisions: for each macro
+a ``sdlclkp_1`` (18.77 um2), a ``nor2_1`` and a ``conb_1`` (3.75 um2
+each). The gates delay each macro's clock, which takes as much hold from
+its 212 timed inputs (43 on each history macro, 20 on each message
+macro), so repair may add a hold buffer (``clkbuf_1``, 3.75 um2) to
+each: 230 cells of 952.65 um2 at most. As in 1.1, each revision's
+sign-off allows twice that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - 81.84 MHz
+     - 85 MHz
+   * - changed cells
+     - 460 (2 x 230)
+     - 460 (2 x 230)
+   * - cell area
+     - 607,222.10 um2 (605,316.80 + 2 x 952.65)
+     - 607,949.04 um2 (606,043.74 + 2 x 952.65)
+   * - power on the workload
+     - 53.6 mW (90% of 12.11 mW recovered)
+     - 54.9 mW (90% of 12.58 mW recovered)
+
+The 85 MHz revision's three ECOs together, counted from the frozen base
+of run 18, stay within the 85 MHz change order's 2,015 cells and
+617,086.21 um2.
+
+Power
+-----
+
+RELEASE12_POWER
+
 Memories
 ========
 
@@ -447,4 +568,7 @@ synchronizer's first stage. ``scan_out`` is held low outside test mode.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 ``clock_gate`` wrapper, with the test enable driven by ``scan_en``. They
 gate the correlator dump registers, the configuration shadows, the loop
-processor's register file and the SRAM interfaces.
+processor's register file and the SRAM interfaces. From release 1.2 each
+SRAM's own clock has a gate too, whose test enable is tied low and whose
+enable needs ``scan_en`` low, so the macros stop in scan shift (Release
+1.2 change order).

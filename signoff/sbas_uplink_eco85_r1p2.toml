@@ -103,15 +103,17 @@ except = ["*.u_gate_macro.u_cell"]
 reason = "release 1.2 is a power recovery ECO on the routed 1.1 database: each SRAM's clock pin moves from its clock-tree net to a new clock gate beside it, which is the only cell that the tree gains"
 
 # change order
-# The change is the same 18 cells of 157.65 um2 as at 81.84 MHz. Changed cells may be twice that, 36,
-# and cell area may grow from the 1.1 database's 606,043.74 um2 by twice the change's area, to
-# 606,359.04 um2. The period bound is in the limits. Counted from the frozen base of run 18, the 85 MHz
-# change order's 2,015 cells and 617,086.21 um2 still bound the three ECOs together.
+# The change is 18 cells of 157.65 um2, as at 81.84 MHz. The gates delay each macro's clock, which takes
+# as much hold from the macro's 212 timed inputs, so repair may add a hold buffer (clkbuf_1, 3.75 um2)
+# to each: 230 cells of 952.65 um2 at most. Changed cells may be twice that, 460, and cell area may grow
+# from the 1.1 database's 606,043.74 um2 by twice the area, to 607,949.04 um2. The period bound is in the
+# limits. Counted from the frozen base of run 18, the 85 MHz change order's 2,015 cells and
+# 617,086.21 um2 still bound the three ECOs together.
 [[goal]]
 figure = "eco_cell_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 36
+max = 460
 
 [[goal]]
 figure = "cell_area_um2"
-max = 606359.04
+max = 607949.04

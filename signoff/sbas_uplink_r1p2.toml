@@ -98,9 +98,11 @@ reason = "release 1.2 is a power recovery ECO on the routed 1.1 database: each S
 
 # change order
 # The change is 18 cells of 157.65 um2: for each of the six macros a clock gate (sdlclkp_1, 18.77 um2),
-# the NOR of its enable and the tie cell of its test enable (nor2_1 and conb_1, 3.75 um2 each). Changed
-# cells may be twice that, 36, to leave room for what repair and routing add, and cell area may grow
-# from the 1.1 database's 605,316.80 um2 by twice the change's area, to 605,632.10 um2.
+# the NOR of its enable and the tie cell of its test enable (nor2_1 and conb_1, 3.75 um2 each). The gates
+# delay each macro's clock, which takes as much hold from the macro's timed inputs (43 on each history
+# macro, 20 on each message macro, 212 in all), so repair may add a hold buffer (clkbuf_1, 3.75 um2) to
+# each: 230 cells of 952.65 um2 at most. Changed cells may be twice that, 460, and cell area may grow from
+# the 1.1 database's 605,316.80 um2 by twice the area, to 607,222.10 um2.
 [[goal]]
 figure = "period_ns"
 max = 12.218
@@ -108,8 +110,8 @@ max = 12.218
 [[goal]]
 figure = "eco_cell_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 36
+max = 460
 
 [[goal]]
 figure = "cell_area_um2"
-max = 605632.10
+max = 607222.10

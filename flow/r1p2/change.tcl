@@ -204,9 +204,6 @@ foreach prefix $reference_gates {
     set leaf [net_driver $old_clock]
     if {$leaf eq ""} { error "nothing drives [$old_clock getName]" }
     set leaf [$leaf getInst]
-    if {[llength [net_loads $old_clock]] != 1} {
-        error "[$old_clock getName] clocks more than $prefix.u_macro, so the gate would not take over a net of its own"
-    }
     if {![regexp {__(clk)?buf_\d+$} [[$leaf getMaster] getName]]} { error "[$leaf getName] is no buffer" }
     set upstream [[pin $leaf A] getNet]
     if {![dict exists $registers [format $chip_select_register $prefix]]} { error "no register [format $chip_select_register $prefix]" }
@@ -258,7 +255,9 @@ foreach prefix $reference_gates {
 
 # clock source
 # Both ways are timed at the choice corner with the start's parasitics and estimates on the changed
-# nets, and each gate keeps the one that brings its macro's clock nearer to the 1.1 arrival.
+# nets, and each gate keeps the one that brings its macro's clock nearer to the 1.1 arrival. The upstream
+# way is open only where the 1.1 net keeps another sink: a leaf buffer left with no sink drops out of
+# the clock tree, which the frozen tree forbids.
 eco_read_constraints
 set choices {}
 dict for {prefix entry} $gates {
@@ -271,20 +270,23 @@ dict for {prefix entry} $gates {
         dict set arrivals $way [macro_clock_arrival $macro $choice_corner]
     }
     set target [dict get $start_arrivals $prefix $choice_corner]
-    set way [expr {abs([dict get $arrivals upstream] - $target) < abs([dict get $arrivals net] - $target) ? "upstream" : "net"}]
+    set open [expr {[llength [net_loads [dict get $entry old_clock]]] > 1}]
+    set nearer [expr {abs([dict get $arrivals upstream] - $target) < abs([dict get $arrivals net] - $target) ? "upstream" : "net"}]
+    set way [expr {$open ? $nearer : "net"}]
     set source [dict get $entry [expr {$way eq "upstream" ? "upstream" : "old_clock"}]]
     [pin $gate CLK] disconnect
     [pin $gate CLK] connect $source
-    dict set choices $prefix [dict create way $way source [$source getName] start $target \
+    dict set choices $prefix [dict create way $way source [$source getName] start $target open $open \
         net [dict get $arrivals net] upstream [dict get $arrivals upstream]]
-    puts [format "%s: clk0 at %s %.3f ns in 1.1; %.3f from the 1.1 net, %.3f from upstream; gate on %s (%s)" $prefix \
-        $choice_corner $target [dict get $arrivals net] [dict get $arrivals upstream] [$source getName] $way]
+    puts [format "%s: clk0 at %s %.3f ns in 1.1; %.3f from the 1.1 net, %.3f from upstream (%s); gate on %s (%s)" \
+        $prefix $choice_corner $target [dict get $arrivals net] [dict get $arrivals upstream] \
+        [expr {$open ? "open" : "closed: the leaf buffer would keep no sink"}] [$source getName] $way]
 }
 set channel [open $eco_out/clock_source.tsv w]
-puts $channel "wrapper\tcorner\tstart_arrival_ns\tfrom_net_ns\tfrom_upstream_ns\tchosen\tsource_net"
+puts $channel "wrapper\tcorner\tstart_arrival_ns\tfrom_net_ns\tfrom_upstream_ns\tupstream_open\tchosen\tsource_net"
 dict for {prefix choice} $choices {
-    puts $channel [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%s\t%s" $prefix $choice_corner [dict get $choice start] \
-        [dict get $choice net] [dict get $choice upstream] [dict get $choice way] [dict get $choice source]]
+    puts $channel [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%d\t%s\t%s" $prefix $choice_corner [dict get $choice start] \
+        [dict get $choice net] [dict get $choice upstream] [dict get $choice open] [dict get $choice way] [dict get $choice source]]
 }
 close $channel
 puts "cells added by the change: [llength $new_cells]"

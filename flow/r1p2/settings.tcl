@@ -23,10 +23,11 @@ set choice_corner typical
 
 # repair
 # The margins are capped by what the start meets at each corner, so that repair reaches only the paths
-# of the change. Hold takes the setup margin, twice the 50 ps by which an ECO round's slack may differ
-# from sign-off's, in place of the base flow's 0.15 ns: the gates move each macro's clock by a few tens
-# of ps, and at the start's own worst hold (0.131 ns at the fast corner, 81.84 MHz) the first trial
-# padded 69 macro inputs that kept over 0.12 ns, for no gain at sign-off.
+# of the change. Hold takes the setup margin, 0.10 ns, twice the 50 ps by which an ECO round's slack may
+# differ from sign-off's, in place of the base flow's 0.15 ns, which the start itself misses (0.136 ns at
+# the fast corner at 81.84 MHz). The gates move each macro's clock about 0.2 ns later at the typical
+# corner, and hold at the macros' inputs falls by as much: with no repair a trial of the stage kept
+# 0.005 ns at the fast corner.
 set r1p2_setup_margin 0.10
 set r1p2_hold_margin 0.10
 set r1p2_margin_clearance 0.005
@@ -38,4 +39,4 @@ set eco_hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_H
 # budgets
 # Coarse guards only: sign-off holds each revision to its change order's bounds.
 set eco_change_budget_pct 1.0
-set eco_area_budget_ratio 1.0015
+set eco_area_budget_ratio 1.004
