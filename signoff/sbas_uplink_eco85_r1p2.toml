@@ -94,13 +94,13 @@ workload = "test=workload +period_ns=11.764"
 
 # frozen 1.1 database
 # Clock tree, ports, pins and outline stay as routed in 1.1, and so do the top supply straps with their
-# vias to met4. Each macro's clock now comes through its own gate, the one new cell of the tree.
+# vias to met4. Each macro's clock now comes through its own gate on the macro's 1.1 leaf net.
 [frozen]
 start = "build/r1p1/eco85/change/sbas_uplink.def"
 keep = ["clock_tree", "pins", "pin_order", "ports", "outline"]
 layers = ["met5", "via4"]
-except = ["*.u_gate_macro.u_cell"]
-reason = "release 1.2 is a power recovery ECO on the routed 1.1 database: each SRAM's clock pin moves from its clock-tree net to a new clock gate beside it, which is the only cell that the tree gains"
+except = ["*.u_gate_macro.u_cell", "*.u_macro"]
+reason = "release 1.2 is a power recovery ECO on the routed 1.1 database: each SRAM's clock pin (the macros, u_macro) moves from its 1.1 leaf net to a new clock gate (u_gate_macro.u_cell) that the same leaf net clocks, and the gates are the only cells that the tree gains"
 
 # change order
 # The change is 18 cells of 157.65 um2, as at 81.84 MHz. The gates delay each macro's clock, which takes

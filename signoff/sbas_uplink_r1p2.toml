@@ -88,13 +88,13 @@ reason = "the flow swaps every flop for a scan flop after the floorplan and stit
 
 # frozen 1.1 database
 # Clock tree, ports, pins and outline stay as routed in 1.1, and so do the top supply straps with their
-# vias to met4. Each macro's clock now comes through its own gate, the one new cell of the tree.
+# vias to met4. Each macro's clock now comes through its own gate on the macro's 1.1 leaf net.
 [frozen]
 start = "build/r1p1/base/change/sbas_uplink.def"
 keep = ["clock_tree", "pins", "pin_order", "ports", "outline"]
 layers = ["met5", "via4"]
-except = ["*.u_gate_macro.u_cell"]
-reason = "release 1.2 is a power recovery ECO on the routed 1.1 database: each SRAM's clock pin moves from its clock-tree net to a new clock gate beside it, which is the only cell that the tree gains"
+except = ["*.u_gate_macro.u_cell", "*.u_macro"]
+reason = "release 1.2 is a power recovery ECO on the routed 1.1 database: each SRAM's clock pin (the macros, u_macro) moves from its 1.1 leaf net to a new clock gate (u_gate_macro.u_cell) that the same leaf net clocks, and the gates are the only cells that the tree gains"
 
 # change order
 # The change is 18 cells of 157.65 um2: for each of the six macros a clock gate (sdlclkp_1, 18.77 um2),
