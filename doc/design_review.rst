@@ -344,12 +344,15 @@ repository. Its text already carries the fixes of these four findings.
        (about 0.18 ns at the typical corner) meets +0.227 ns of typical
        hold at the macros' inputs.
      - The 1.2 stage reads all three corners with their own parasitics,
-       takes the gate's clock from upstream of the macro's 1.1 leaf
-       buffer where that keeps the typical arrival nearer to 1.1's, and
-       reports each macro's clock arrival and slacks at every corner
-       before and after.
-     - ``build/r1p2/*/start_macros.tsv`` and ``change/macros.tsv`` of
-       each stage, and the slack check of both 1.2 sign-offs (run 29)
+       times both clock sources at the typical corner, and reports each
+       macro's clock arrival and slacks at every corner before and
+       after. The upstream source would have left each macro's leaf
+       buffer with no sink, which the frozen tree forbids (run 28), so
+       the gate takes the 1.1 net and hold repair restores the macros'
+       inputs to 0.10 ns.
+     - ``clock_source.tsv``, ``start_macros.tsv`` and
+       ``change/macros.tsv`` of each stage, and the slack check of both
+       1.2 sign-offs (run 29)
    * - 29
      - minor
      - A mutant that holds a macro gate open changes only the macro's

@@ -318,3 +318,23 @@ run 16's database.
      - 0
      - 605,317 and 606,044
      - `016-release11.rst <016-release11.rst>`_
+   * - 27
+     - both 1.1 ECO stages built twice from clean, final DEFs identical
+       (``eco/r1p1_finals.sha256``)
+     - +0.531 and +0.136
+     - 0
+     - +0.137 and +0.146
+     -
+     - 0
+     - 605,317 and 606,044
+     - `017-r1p2-eco.rst <017-r1p2-eco.rst>`_
+   * - 28
+     - 1.2 ECO stage, three trials and the final stage on both 1.1
+       databases; trial sign-offs (``frozen`` failed on the first trial)
+     - +0.527 and +0.133
+     - 0
+     - +0.101 and +0.101 (fast corner)
+     -
+     - 0
+     - 606,270 and 606,958
+     - `017-r1p2-eco.rst <017-r1p2-eco.rst>`_
