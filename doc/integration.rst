@@ -44,6 +44,38 @@ clock cycle and so depends on the revision.
      - ``build/handoff/r1p1-eco85/``
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
+Release 1.2 is a power recovery ECO on both routed 1.1 databases. Each
+SRAM's clock now comes through a clock gate of its own, which passes a
+cycle only when the macro is selected, and stops in scan shift. Nothing
+changes at the ports, registers or bus, so software sees 1.1, revision
+word included. The views change: 18 cells and 165 (81.84 MHz) or 161
+(85 MHz) hold buffers, and each macro's clock pin is behind its gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - ``IDENTIFICATION``
+     - Power on the workload (1.1)
+     - Views (``make handoff``)
+     - Constraints
+   * - 1.2, 81.84 MHz
+     - 12.218 ns
+     - 0x5BA50500
+     - 52.41 mW (64.50 mW)
+     - ``build/handoff/r1p2-base/``
+     - ``constraints/func.sdc``, ``shift.sdc``, ``capture.sdc``
+   * - 1.2, 85.0 MHz
+     - 11.764 ns
+     - 0x5BA50501
+     - 53.68 mW (66.24 mW)
+     - ``build/handoff/r1p2-eco85/``
+     - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
+
+Release 1.1 (commit ``3f20c8f``) has the same registers and ports; its
+views are written by ``make handoff-r1p1``.
+
 In release 1.0 (commit ``2ccdbda``, run 21 in ``runs/``) a read of 0x188
 gives ERROR in both revisions, and the 85 MHz revision resets to the
 81.84 MHz rates (1.0625 and 10.625 Mchip/s there). ``make handoff-r1p0``
@@ -109,13 +141,25 @@ static drop inside the block is held to 3% of the supply (0.25% in the
 base and 0.26% in the ECO revision), so the chip's own grid must keep
 its share of the drop outside that. Each SRAM is taken as 3 mW.
 
+From release 1.2 each SRAM's ``clk0`` toggles only in the cycles that
+access it, through ``u_gate_macro`` in its wrapper, so the macros'
+clock pins no longer draw 12.11 mW (81.84 MHz) or 12.58 mW (85 MHz) on
+the workload. The block then draws 52.41 mW at 81.84 MHz and 53.68 mW
+at 85.0 MHz, on the workload at the typical corner (run 29), the six
+macros' 18 mW included. A chip's power budget for the block should be
+taken per release and revision.
+
 Test
 ====
 
 Scan has 32 chains of at most 400 flops (``scan_in[i]`` to
 ``scan_out[i]``), each within one clock domain, shifted with ``scan_en``
 high and ``test_mode`` high at 25 MHz. ``scan_out`` is 0 while
-``test_mode`` is 0. The clock gates' test enables follow ``scan_en``. In
+``test_mode`` is 0. The clock gates' test enables follow ``scan_en``,
+except that from release 1.2 the six SRAM clock gates have their test
+enable tied low and their enable needs ``scan_en`` low, so the SRAMs are
+not clocked in shift and keep their contents through it. In capture an
+SRAM is clocked when its chip select flop holds an access. In
 release 1.1 chain 4 holds 288 flops, with the identification word's
 select flop at its end, and the ECO stage writes the chain table of each
 revision beside its layout (``scan_chains.tsv``). ``scan_en`` must

@@ -420,9 +420,47 @@ The stage's timing step reports each macro's ``clk0`` arrival and the
 worst slack of its read data (setup), its inputs' setup and its inputs'
 hold at each corner, before and after (``start_macros.tsv`` and
 ``change/macros.tsv``). The SRAM figures rest on a typical-only view
-and are estimates. Worst over the six macros, from run 29:
+and are estimates. Worst over the six macros, 1.1 / 1.2, from the
+stages of run 28, whose DEFs run 29 rebuilt identical:
 
-RELEASE12_TIMING_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - ``clk0`` arrival, latest (ns)
+     - read data setup (ns)
+     - inputs' setup (ns)
+     - inputs' hold (ns)
+   * - 81.84 MHz, slow
+     - 3.552 / 3.892
+     - +4.628 / +4.361
+     - +9.392 / +9.662
+     - +0.487 / +0.361
+   * - 81.84 MHz, typical
+     - 1.963 / 2.153
+     - +4.974 / +4.835
+     - +10.545 / +10.688
+     - +0.227 / +0.165
+   * - 81.84 MHz, fast
+     - 1.299 / 1.431
+     - +5.081 / +4.990
+     - +11.008 / +11.102
+     - +0.143 / +0.101
+   * - 85 MHz, slow
+     - 3.552 / 3.895
+     - +4.401 / +4.135
+     - +8.938 / +9.207
+     - +0.523 / +0.355
+   * - 85 MHz, typical
+     - 1.963 / 2.155
+     - +4.747 / +4.608
+     - +10.090 / +10.234
+     - +0.245 / +0.166
+   * - 85 MHz, fast
+     - 1.299 / 1.431
+     - +4.854 / +4.762
+     - +10.554 / +10.648
+     - +0.150 / +0.101
 
 Budgets
 -------
@@ -458,7 +496,40 @@ of run 18, stay within the 85 MHz change order's 2,015 cells and
 Power
 -----
 
-RELEASE12_POWER
+Sign-off's power check on the workload at the typical corner, each
+SRAM counted at the specification's 3 mW beside its Liberty power (1.1
+from a ``--only power`` run on the rebuilt 1.1 databases, which equal
+runs 25's; 1.2 from run 29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - 81.84 MHz, 1.1 / 1.2
+     - 85 MHz, 1.1 / 1.2
+   * - total
+     - 64.50 / 52.41
+     - 66.24 / 53.68
+   * - macros (sign-off's group)
+     - 30.21 / 18.10
+     - 30.67 / 18.10
+   * - one history macro, Liberty power
+     - 2.278 / 0.019
+     - 2.365 / 0.019
+   * - one message macro, Liberty power
+     - 1.546 / 0.011
+     - 1.606 / 0.011
+   * - clock network
+     - 10.98 / 10.99
+     - 11.38 / 11.40
+   * - sequential, combinational
+     - 17.04, 6.28 / 17.04, 6.28
+     - 17.68, 6.51 / 17.68, 6.51
+
+The change recovers 12.09 mW of 12.11 at 81.84 MHz and 12.56 of 12.58 at
+85 MHz. What stays of each macro's Liberty power is its leakage and the
+few accesses of the workload; the gates and hold buffers add about
+0.01 mW.
 
 Memories
 ========

@@ -55,6 +55,25 @@ sbas_uplink_eco85_r1p1,synth_cells,40846
 sbas_uplink_eco85_r1p1,timed_endpoints,105121
 sbas_uplink_eco85_r1p1,uplink_latency_mismatch_cycles,0
 sbas_uplink_eco85_r1p1,wire_length_um,2.73133e+06
+sbas_uplink_eco85_r1p2,bench_loop_cycles,523
+sbas_uplink_eco85_r1p2,bench_uplink_latency_l1_cycles,11
+sbas_uplink_eco85_r1p2,bench_uplink_latency_l5_cycles,11
+sbas_uplink_eco85_r1p2,bench_uplink_samples_per_cycle,1
+sbas_uplink_eco85_r1p2,cell_area_um2,606958
+sbas_uplink_eco85_r1p2,core_area_um2,2.60054e+06
+sbas_uplink_eco85_r1p2,die_area_um2,2.65797e+06
+sbas_uplink_eco85_r1p2,eco_cell_changes,179
+sbas_uplink_eco85_r1p2,excepted_endpoints,17852
+sbas_uplink_eco85_r1p2,exceptions,13
+sbas_uplink_eco85_r1p2,hold_slack_ns,0.101279
+sbas_uplink_eco85_r1p2,max_delays_ns,10
+sbas_uplink_eco85_r1p2,period_ns,11.764
+sbas_uplink_eco85_r1p2,power_mw,53.6815
+sbas_uplink_eco85_r1p2,setup_slack_ns,0.133397
+sbas_uplink_eco85_r1p2,synth_cells,40735
+sbas_uplink_eco85_r1p2,timed_endpoints,104777
+sbas_uplink_eco85_r1p2,uplink_latency_mismatch_cycles,0
+sbas_uplink_eco85_r1p2,wire_length_um,2.74717e+06
 sbas_uplink_r1p1,bench_loop_cycles,523
 sbas_uplink_r1p1,bench_uplink_latency_l1_cycles,11
 sbas_uplink_r1p1,bench_uplink_latency_l5_cycles,11
@@ -74,3 +93,22 @@ sbas_uplink_r1p1,synth_cells,40517
 sbas_uplink_r1p1,timed_endpoints,105121
 sbas_uplink_r1p1,uplink_latency_mismatch_cycles,0
 sbas_uplink_r1p1,wire_length_um,2.7236e+06
+sbas_uplink_r1p2,bench_loop_cycles,523
+sbas_uplink_r1p2,bench_uplink_latency_l1_cycles,11
+sbas_uplink_r1p2,bench_uplink_latency_l5_cycles,11
+sbas_uplink_r1p2,bench_uplink_samples_per_cycle,1
+sbas_uplink_r1p2,cell_area_um2,606270
+sbas_uplink_r1p2,core_area_um2,2.60054e+06
+sbas_uplink_r1p2,die_area_um2,2.65797e+06
+sbas_uplink_r1p2,eco_cell_changes,183
+sbas_uplink_r1p2,excepted_endpoints,17852
+sbas_uplink_r1p2,exceptions,13
+sbas_uplink_r1p2,hold_slack_ns,0.100148
+sbas_uplink_r1p2,max_delays_ns,10
+sbas_uplink_r1p2,period_ns,12.218
+sbas_uplink_r1p2,power_mw,52.41
+sbas_uplink_r1p2,setup_slack_ns,0.52672
+sbas_uplink_r1p2,synth_cells,40626
+sbas_uplink_r1p2,timed_endpoints,104777
+sbas_uplink_r1p2,uplink_latency_mismatch_cycles,0
+sbas_uplink_r1p2,wire_length_um,2.73986e+06
