@@ -27,6 +27,13 @@ from a clean checkout of ``e6832d6`` and passed with ``signoff run
 --release`` at ``3f20c8f``. Rows 22 to 26 are at each revision's own
 period, 12.218 and 11.764 ns.
 
+Release 1.2 is commit ``c810929`` (runs 29 and 30, ``018-release12.rst``):
+a power recovery ECO on both routed 1.1 databases (runs 27 and 28,
+``017-r1p2-eco.rst``), recorded by ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of ``77a0555`` and passed with ``signoff run
+--release`` at ``c810929``. Rows 27 to 30 are at each revision's own
+period; their hold is at the fast corner, where it is least.
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
@@ -338,3 +345,23 @@ run 16's database.
      - 0
      - 606,270 and 606,958
      - `017-r1p2-eco.rst <017-r1p2-eco.rst>`_
+   * - 29
+     - release 1.2 record: clean checkout, 1.0 and 1.1 rebuilt identical,
+       both 1.2 ECO stages, own checks, whole sign-off of both with
+       ``--record``
+     - base (sign-off +0.527), 85 MHz (sign-off +0.133)
+     - 0
+     - base (sign-off +0.100), 85 MHz (sign-off +0.101)
+     -
+     - 0
+     - 606,270 and 606,958
+     - `018-release12.rst <018-release12.rst>`_
+   * - 30
+     - release 1.2: ``signoff run --release`` of both on run 29's build
+     - the same as run 29
+     - 0
+     - the same as run 29
+     -
+     - 0
+     - 606,270 and 606,958
+     - `018-release12.rst <018-release12.rst>`_
