@@ -130,3 +130,4 @@ SIM_BENCH = $(SIM_RUN) -f tb/kit.f -f $(SIM_FILES) --top sbas_uplink_tb --timesc
 # sees its edge a few delta cycles after its neighbour on the raw clock and could take the new value.
 SCAN_SIM = $(SIM_RUN) -f tb/kit.f -DUNIT_DELAY=\#1 -nospecify --top scan_shift_tb --timescale 1ns/1ps --seed 1
 RESET_SIM = $(SIM_RUN) -f tb/kit.f -nospecify --top reset_xcheck_tb --timescale 1ns/1ps --seed 1
+MACRO_SHIFT_SIM = $(SIM_RUN) -f tb/kit.f -DUNIT_DELAY=\#1 -nospecify --top macro_shift_tb --timescale 1ns/1ps --seed 1
