@@ -79,15 +79,84 @@ build/place/sbas_uplink_placed.v: build/place/sbas_uplink_placed.def
 # floorplan and scan targets
 CHECK_DEF ?= build/place/sbas_uplink_placed.def
 CHECK_START_DEF ?= build/taps/sbas_uplink.def
+# A layout with spare cells (release 1.3 on) is checked against its spare table.
+CHECK_SPARES ?=
 
-check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS)
+check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS) $(CHECK_SPARES)
 	@mkdir -p build/check_floorplan
-	CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF) \
+	CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$(CHECK_SPARES) \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan/report.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
 test-check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS)
 	CHECK_RUN="$(CHECK_RUN)" tests/cases/floorplan_check.sh $(CHECK_DEF) $(CHECK_START_DEF) build/tests/floorplan_check
+
+# spare cell trials
+# Each trial edits copies of a 1.3 revision's outputs under build/tests and passes only if the check then
+# fails for the planted reason. The outputs are no prerequisites, so that a trial never starts a layout run.
+SPARE_TRIAL_FOLDER ?= build/r1p3/base/change
+SPARE_TRIAL_CHAINS ?= build/r1p1/base/change/scan_chains.tsv
+SPARE_TRIALS := build/tests/spares
+
+.PHONY: test-spare-exclusion test-spare-rules
+
+# One spare flop's row is taken out of the table. The scan check must fail on that flop alone, and every
+# floorplan check failure that the whole table does not give must name the flop or its group.
+test-spare-exclusion: $(MACRO_LIBS)
+	@mkdir -p $(SPARE_TRIALS)/exclusion
+	@table=$(SPARE_TRIAL_FOLDER)/spares.tsv; trial=$(SPARE_TRIALS)/exclusion; \
+	flop=$$(awk -F'\t' '$$2 ~ /__sdf/ {print $$1; exit}' $$table); group=$${flop%_sdf*}; \
+	test -n "$$flop" || { echo "no spare flop in $$table"; exit 1; }; \
+	awk -F'\t' -v flop=$$flop '$$1 != flop' $$table > $$trial/spares.tsv; \
+	test $$(wc -l < $$trial/spares.tsv) -eq $$(( $$(wc -l < $$table) - 1 )) || { echo "$$flop is not listed once"; exit 1; }; \
+	python3 scripts/scan_shift_check.py check --netlist $(SPARE_TRIAL_FOLDER)/sbas_uplink.v --chains $(SPARE_TRIAL_CHAINS) \
+	  --spares $$trial/spares.tsv --simulator "$(SCAN_SIM)" --out $$trial/scan > $$trial/scan.txt 2>&1 \
+	  && { echo "the scan check passed without the row of $$flop"; exit 1; }; \
+	grep -qE "^scan shift check: the chains hold .* tied but not in the table: 1 $$flop$$" $$trial/scan.txt \
+	  && test $$(wc -l < $$trial/scan.txt) -eq 1 \
+	  || { echo "the scan check failed for another reason"; cat $$trial/scan.txt; exit 1; }; \
+	echo "scan check: $$(cat $$trial/scan.txt)"; \
+	CHECK_DEF=$(SPARE_TRIAL_FOLDER)/sbas_uplink.def CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$$table \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $$trial/whole.txt 2>&1; \
+	CHECK_DEF=$(SPARE_TRIAL_FOLDER)/sbas_uplink.def CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$$trial/spares.tsv \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $$trial/floorplan.txt 2>&1 \
+	  && { echo "the floorplan check passed without the row of $$flop"; exit 1; }; \
+	grep -qE "^FAIL  flops in no chain: 1 $$flop \([0-9]+ spare flops set aside\)$$" $$trial/floorplan.txt \
+	  || { echo "the floorplan check did not find $$flop outside the chains"; grep '^FAIL' $$trial/floorplan.txt; exit 1; }; \
+	other=$$(comm -13 <(grep '^FAIL' $$trial/whole.txt | sort) <(grep '^FAIL' $$trial/floorplan.txt | sort) \
+	  | grep -vw -e "$$flop" -e "$$group"); \
+	test -z "$$other" || { echo "the floorplan check failed for another reason:"; echo "$$other"; exit 1; }; \
+	echo "floorplan check: $$(grep '^FAIL  flops in no chain' $$trial/floorplan.txt)"
+
+# One inv_2 spare is moved onto a channel's sample register, in the DEF and the table alike, and its
+# output is put on a net of its own in another copy. The floorplan check must fail on each for that reason.
+test-spare-rules: $(MACRO_LIBS)
+	@mkdir -p $(SPARE_TRIALS)/rules
+	@folder=$(SPARE_TRIAL_FOLDER); trial=$(SPARE_TRIALS)/rules; \
+	cell=$$(awk -F'\t' '$$2 ~ /__inv_2$$/ {print $$1; exit}' $$folder/spares.tsv); group=$${cell%_inv_2}; \
+	units=$$(awk '/^UNITS DISTANCE MICRONS/ {print $$4; exit}' $$folder/sbas_uplink.def); \
+	place=$$(awk '$$1 == "-" && $$2 ~ /\.dl_i_pin_q/ && /PLACED/ \
+	  {for (i = 1; i < NF; i++) if ($$i == "(") {print $$(i + 1), $$(i + 2); exit}}' $$folder/sbas_uplink.def); \
+	set -- $$place; \
+	test -n "$$cell" -a -n "$$units" -a -n "$$2" || { echo "no inv_2 spare, DEF units or channel sample register"; exit 1; }; \
+	awk -v cell=$$cell -v x=$$1 -v y=$$2 '$$1 == "-" && $$2 == cell {sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( " x " " y " )")} {print}' \
+	  $$folder/sbas_uplink.def > $$trial/moved.def; \
+	awk -F'\t' -v OFS='\t' -v cell=$$cell -v x=$$1 -v y=$$2 -v units=$$units \
+	  '$$1 == cell {$$5 = sprintf("%.3f", x / units); $$6 = sprintf("%.3f", y / units)} {print}' $$folder/spares.tsv > $$trial/moved.tsv; \
+	test $$(diff $$folder/sbas_uplink.def $$trial/moved.def | grep -c '^>') -eq 1 \
+	  -a $$(diff $$folder/spares.tsv $$trial/moved.tsv | grep -c '^>') -eq 1 || { echo "$$cell was not moved once"; exit 1; }; \
+	CHECK_DEF=$$trial/moved.def CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$$trial/moved.tsv \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $$trial/moved.txt 2>&1 && { echo "the check passed $$cell in a channel"; exit 1; }; \
+	grep -qE "^FAIL  $$cell at \(.*\) lies outside the .*, overlaps the (upper|lower) (west|east) channel" $$trial/moved.txt \
+	  || { echo "the check did not find $$cell in a channel"; grep '^FAIL' $$trial/moved.txt; exit 1; }; \
+	echo "moved: $$(grep "^FAIL  $$cell at" $$trial/moved.txt)"; \
+	awk -v cell=$$cell '/^NETS [0-9]+ ;$$/ {print "NETS " $$2 + 1 " ;"; print "    - spare_output_trial ( " cell " Y ) ;"; next} {print}' \
+	  $$folder/sbas_uplink.def > $$trial/output.def; \
+	CHECK_DEF=$$trial/output.def CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$$folder/spares.tsv \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl > $$trial/output.txt 2>&1 && { echo "the check passed $$cell driving a net"; exit 1; }; \
+	grep -qx "FAIL  $$group: $$cell Y drives spare_output_trial" $$trial/output.txt \
+	  || { echo "the check did not find the output of $$cell on a net"; grep '^FAIL' $$trial/output.txt; exit 1; }; \
+	echo "output: $$(grep "^FAIL  $$group: $$cell Y" $$trial/output.txt)"
 
 clean-layout:
 	rm -rf build/floorplan build/pdn build/taps build/global_place build/place build/check_floorplan build/tests/floorplan_check
@@ -350,9 +419,12 @@ RESET_BROKEN := build/reset_check/broken
 
 .PHONY: scan-check test-scan-check reset-check test-reset-check
 
-scan-check: $(SCAN_NETLIST)
+# The flops of a spare table stay outside the chains if they are tied.
+SCAN_SPARES ?=
+
+scan-check: $(SCAN_NETLIST) $(SCAN_SPARES)
 	python3 scripts/scan_shift_check.py check --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --simulator "$(SCAN_SIM)" --out build/scan_check/run
+	  $(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) --simulator "$(SCAN_SIM)" --out build/scan_check/run
 
 test-scan-check: $(SCAN_NETLIST)
 	@for mode in cut skip ungate; do \
@@ -388,6 +460,33 @@ test-reset-check:
 	$(call run_reset_check,$(RESET_BROKEN),$(patsubst rtl/%,$(RESET_BROKEN)/rtl/%,$(RESET_DESIGN)))
 	@grep -qx 'exit 0' $(RESET_BROKEN)/status.txt && { echo "the check passed a broken reset"; exit 1; }; \
 	  grep -q '^ERROR.*ul_l[15]_valid is x' $(RESET_BROKEN)/log.txt && grep -q '^RESET XCHECK FAIL' $(RESET_BROKEN)/log.txt
+
+# macro clocks in scan shift
+# The check loads each SRAM wrapper's chip select flop through the chains and fails on any macro clock
+# edge while scan_en is high, or on a macro clock that does not rise on the first cycle after it. The
+# netlist is no prerequisite, so that the check never starts a layout run. The test runs the check on the
+# 1.1 netlist, whose macros have no clock gate, and passes only if it fails there on clock edges in shift.
+MACRO_SHIFT_NETLIST ?= build/r1p2/base/change/sbas_uplink.v
+MACRO_SHIFT_CHAINS ?= build/r1p1/base/change/scan_chains.tsv
+MACRO_SHIFT_NAME ?= run
+MACRO_SHIFT_UNGATED := build/r1p1/base/change
+MACRO_SHIFT_TRIAL := build/macro_shift_check/r1p1_base
+
+.PHONY: macro-shift-check test-macro-shift-check
+
+macro-shift-check:
+	python3 scripts/macro_shift_check.py --netlist $(MACRO_SHIFT_NETLIST) --chains $(MACRO_SHIFT_CHAINS) \
+	  --simulator "$(MACRO_SHIFT_SIM)" --out build/macro_shift_check/$(MACRO_SHIFT_NAME)
+
+test-macro-shift-check:
+	@mkdir -p $(MACRO_SHIFT_TRIAL)
+	@python3 scripts/macro_shift_check.py --netlist $(MACRO_SHIFT_UNGATED)/sbas_uplink.v \
+	  --chains $(MACRO_SHIFT_UNGATED)/scan_chains.tsv --simulator "$(MACRO_SHIFT_SIM)" --out $(MACRO_SHIFT_TRIAL) \
+	  > $(MACRO_SHIFT_TRIAL)/report.txt 2>&1 && { echo "the check passed the 1.1 netlist"; exit 1; }; \
+	  grep -qE '^MACRO CLOCK SHIFT FAIL: 6 of 6 macros with clk0 edges in shift \([1-9][0-9]* edges in [0-9]+ shift cycles\), 0 without the clock on the first selected cycle, 0 with chip select not loaded$$' \
+	    $(MACRO_SHIFT_TRIAL)/report.txt \
+	    || { echo "the check failed on the 1.1 netlist for another reason"; cat $(MACRO_SHIFT_TRIAL)/report.txt; exit 1; }; \
+	  echo "1.1 netlist: $$(tail -1 $(MACRO_SHIFT_TRIAL)/report.txt)"
 
 # timing classes
 # The worst paths of a sign-off run by class, with estimates at the 85 MHz period. The test breaks copies

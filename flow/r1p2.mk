@@ -103,11 +103,15 @@ endef
 $(foreach revision,$(R1P2_REVISIONS),$(eval $(call r1p2_revision,$(revision))))
 
 # own checks of a 1.2 revision
-# As for 1.1. No flop is added or removed, so the revision's 1.1 chain table stands.
+# As for 1.1, and the macros' clocks must stop in scan shift. No flop is added or removed, so the
+# revision's 1.1 chain table stands.
 define r1p2_checks
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=build/r1p2/$(1)/change/sbas_uplink.v \
 	  SCAN_CHAINS=build/r1p1/$(1)/change/scan_chains.tsv > build/signoff_steps/r1p2_$(1)_scan.log 2>&1 \
 	  || { echo "1.2 $(1) scan shift check: FAIL"; status=1; }; \
+	$(MAKE) --no-print-directory macro-shift-check MACRO_SHIFT_NETLIST=build/r1p2/$(1)/change/sbas_uplink.v \
+	  MACRO_SHIFT_CHAINS=build/r1p1/$(1)/change/scan_chains.tsv MACRO_SHIFT_NAME=r1p2_$(1) \
+	  > build/signoff_steps/r1p2_$(1)_macro_shift.log 2>&1 || { echo "1.2 $(1) macro clock check in shift: FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory reset-check RESET_DESIGN=build/r1p2/$(1)/change/sbas_uplink.v \
 	  > build/signoff_steps/r1p2_$(1)_reset.log 2>&1 || { echo "1.2 $(1) reset check: FAIL"; status=1; }; \
 	$(MAKE) --no-print-directory clock-report CLOCK_REPORT_DEF=build/r1p2/$(1)/change/sbas_uplink.def \

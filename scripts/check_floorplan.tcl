@@ -1,9 +1,18 @@
 # Floorplan and scan targets of a placed sbas_uplink
 
 source flow/settings.tcl
+source flow/r1p3/settings.tcl
 foreach name {CHECK_DEF CHECK_START_DEF} {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
         puts "FAIL: $name is not set or names no file"
+        exit 1
+    }
+}
+set spare_table ""
+if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
+    set spare_table $::env(CHECK_SPARES)
+    if {![file isfile $spare_table]} {
+        puts "FAIL: CHECK_SPARES names no file"
         exit 1
     }
 }
@@ -298,6 +307,79 @@ foreach net [$block getNets] {
 }
 puts "note  $routed signal nets carry wires; their layers are not judged before routing"
 
+# spare table
+# Rows give name, master, group, region and origin in um. A listed flop is set aside from the chains only
+# if the DEF has it with that master and its CLK, RESET_B and SCE on the LO net of its group's tie cell.
+set spare_rows {}
+set spare_groups {}
+array set spare_flop {}
+if {$spare_table eq ""} {
+    set named [lmap inst [$block getInsts] {expr {[string match ${spare_prefix}_* [$inst getName]] ? [$inst getName] : [continue]}}]
+    if {[llength $named]} {
+        result 0 "[llength $named] cells named ${spare_prefix}_* and no spare table (CHECK_SPARES): [lrange $named 0 4]"
+    }
+} else {
+    set region_codes [dict create]
+    foreach {code name} $spare_regions { dict set region_codes $name $code }
+    set channel [open $spare_table r]
+    set lines [split [string trimright [read $channel] \n] \n]
+    close $channel
+    if {[lindex $lines 0] ne "name\tmaster\tgroup\tregion\tx\ty"} {
+        result 0 "spare table $spare_table does not start with the columns name, master, group, region, x, y"
+        set lines {}
+    }
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        set fields [split $line \t]
+        lassign $fields name master group region x y
+        if {[llength $fields] != 6 || $name eq "" || [dict exists $spare_rows $name] || [$db findMaster $master] eq "NULL" ||
+            ![regexp {^g[0-9]+$} $group] || ![dict exists $region_codes $region] ||
+            ![string is double -strict $x] || ![string is double -strict $y]} {
+            result 0 "spare table line $number unreadable or repeated: [string map {\t { | }} $line]"
+            continue
+        }
+        set key ${spare_prefix}_[dict get $region_codes $region]_$group
+        dict set spare_rows $name [list $master $key $region $x $y]
+        dict lappend spare_groups $key $name
+    }
+    result [expr {[dict size $spare_rows] > 0}] "spare table $spare_table: [dict size $spare_rows] rows in [dict size $spare_groups] groups"
+
+    set listed 0
+    dict for {name row} $spare_rows {
+        lassign $row master key
+        if {![regexp {__s?df} $master]} continue
+        incr listed
+        set tie_net NULL
+        foreach member [dict get $spare_groups $key] {
+            set tie [$block findInst $member]
+            if {[lindex [dict get $spare_rows $member] 0] eq $spare_tie_master && $tie ne "NULL" &&
+                [[$tie getMaster] getName] eq $spare_tie_master} {
+                set tie_net [[$tie findITerm LO] getNet]
+            }
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            result 0 "spare flop $name is not in the DEF"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            result 0 "spare flop $name is a [[$inst getMaster] getName] in the DEF and a $master in the table"
+        } else {
+            set loose {}
+            foreach pin {CLK RESET_B SCE} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm eq "NULL" || $tie_net eq "NULL" || [$iterm getNet] ne $tie_net} { lappend loose $pin }
+            }
+            if {[llength $loose]} {
+                result 0 "spare flop $name has [join $loose {, }] off the LO net of the tie cell of $key"
+            } else {
+                set spare_flop($inst) $name
+            }
+        }
+    }
+    result [expr {[array size spare_flop] == $listed}] \
+        "spare flops set aside from the chains: [array size spare_flop] of $listed in the table"
+}
+
 # scan chains
 # Each chain is followed from scan_in[i] through the scan inputs to the AND with test_mode that drives
 # scan_out[i]. Repair may put buffers or inverter pairs on these nets, and may reuse a logic inverter
@@ -440,8 +522,9 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
         $index $length [join $domains /] $inversions $tail $ending]
 }
 result [expr {$chain_count == $scan_chains}] "scan chains: $chain_count (target $scan_chains)"
-set unchained [lmap inst $flops {expr {[info exists in_chain($inst)] ? [continue] : [$inst getName]}}]
-result [expr {[llength $unchained] == 0}] "flops in no chain: [llength $unchained] [lrange $unchained 0 4]"
+set unchained [lmap inst $flops {expr {[info exists in_chain($inst)] || [info exists spare_flop($inst)] ? [continue] : [$inst getName]}}]
+set aside [expr {$spare_table eq "" ? "" : " ([array size spare_flop] spare flops set aside)"}]
+result [expr {[llength $unchained] == 0}] "flops in no chain: [llength $unchained] [lrange $unchained 0 4]$aside"
 
 set scan_enable [[$block findBTerm scan_en] getNet]
 set enable_pins 0
@@ -465,6 +548,288 @@ while {[llength $pending]} {
     }
 }
 result [expr {$enable_fanout <= 64}] "scan_en port net drives $enable_fanout pins directly, $enable_pins SCE pins in all"
+
+# spare cells
+# Without a table the check ends here. Spare distances are Manhattan and start at cell centres, and a
+# group's place is the mean of its cells' centres.
+if {$spare_table eq ""} {
+    puts "floorplan check: $failures failures"
+    exit [expr {$failures ? 1 : 0}]
+}
+set missing [lmap name {spare_flop_reach spare_channel_reach spare_mouth_reach spare_strip_reach spare_group_spread} \
+    {expr {[info exists $name] ? [continue] : $name}}]
+if {[llength $missing] || ![info exists regions]} {
+    result 0 "spare rules cannot run: [expr {[llength $missing] ? "no setting [join $missing {, }]" : "no channels or regions"}]"
+    puts "floorplan check: $failures failures"
+    exit 1
+}
+proc centre {inst} {
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]
+}
+proc within {x y boxes} {
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { return 1 }
+    }
+    return 0
+}
+proc nearest_place {x y} {
+    set best {1e30 none}
+    foreach {key place_x place_y} $::places {
+        set distance [expr {abs($x - $place_x) + abs($y - $place_y)}]
+        if {$distance < [lindex $best 0]} { set best [list $distance $key] }
+    }
+    return $best
+}
+
+# table against the DEF
+set spare_cells {}
+foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}_* [$inst getName]]} { dict set spare_cells [$inst getName] $inst }
+}
+set absent {}
+set unlisted [lmap name [dict keys $spare_cells] {expr {[dict exists $spare_rows $name] ? [continue] : $name}}]
+set other_master {}
+set other_origin {}
+set misnamed {}
+dict for {name row} $spare_rows {
+    lassign $row master key region x y
+    if {$name ne "${key}_[regsub {^.*__} $master {}]"} { lappend misnamed $name }
+    if {![dict exists $spare_cells $name]} { lappend absent $name; continue }
+    set inst [dict get $spare_cells $name]
+    lassign [box_um [$inst getBBox]] x1 y1
+    if {[[$inst getMaster] getName] ne $master} { lappend other_master $name }
+    if {abs($x1 - $x) > 0.0005 || abs($y1 - $y) > 0.0005} { lappend other_origin $name }
+}
+set counts {}
+foreach {label names} [list "missing from the DEF" $absent "not in the table" $unlisted "of another master" $other_master \
+        "at another origin" $other_origin "named off ${spare_prefix}_<region>_<group>_<cell>" $misnamed] {
+    lappend counts "[llength $names] $label[expr {[llength $names] ? " ([lrange $names 0 4])" : ""}]"
+}
+result [expr {[llength [concat $absent $unlisted $other_master $other_origin $misnamed]] == 0}] \
+    "spare table against the DEF: [dict size $spare_rows] rows, [dict size $spare_cells] cells named ${spare_prefix}_*; [join $counts {, }]"
+
+# mix and count
+set mix [lsort [concat $spare_tie_master $spare_masters]]
+set odd_groups {}
+dict for {key names} $spare_groups {
+    if {[lsort [lmap name $names {lindex [dict get $spare_rows $name] 0}]] ne $mix} { lappend odd_groups $key }
+}
+result [expr {[llength $odd_groups] == 0}] [format "spare groups holding one tie cell and the %d spares: %d of %d%s" \
+    [llength $spare_masters] [expr {[dict size $spare_groups] - [llength $odd_groups]}] [dict size $spare_groups] \
+    [expr {[llength $odd_groups] ? ", not [lrange $odd_groups 0 4]" : ""}]]
+set uncounted [concat $fill_masters $tap_master]
+set placed_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master getName] in $uncounted ||
+        [dict exists $spare_cells [$inst getName]]} continue
+    incr placed_cells
+}
+set expected_groups [expr {round($spare_share * $placed_cells / double([llength $mix]))}]
+result [expr {[dict size $spare_groups] == $expected_groups}] [format \
+    "spare group count %d (expected %d: %s of %d placed cells, fill, taps, macros and spares aside, in groups of %d)" \
+    [dict size $spare_groups] $expected_groups $spare_share $placed_cells [llength $mix]]
+
+# regions and keep-outs
+set fence_boxes {}
+set keepouts {}
+dict for {name box} $channels { lappend keepouts "$name channel" $box }
+foreach region [$block getRegions] {
+    foreach boundary [$region getBoundaries] {
+        lappend fence_boxes [box_um $boundary]
+        lappend keepouts "fence [$region getName]" [box_um $boundary]
+    }
+}
+foreach inst [concat $history $message] {
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    lappend keepouts "halo of [$inst getName]" [list [expr {$x1 - $macro_halo}] [expr {$y1 - $macro_halo}] \
+        [expr {$x2 + $macro_halo}] [expr {$y2 + $macro_halo}]]
+}
+set checked 0
+set misplaced 0
+dict for {name row} $spare_rows {
+    if {![dict exists $spare_cells $name]} continue
+    incr checked
+    set region [lindex $row 2]
+    set box [box_um [[dict get $spare_cells $name] getBBox]]
+    lassign $box x1 y1 x2 y2
+    lassign [dict get $regions $region] region_x1 region_y1 region_x2 region_y2
+    set problems {}
+    if {$x1 < $region_x1 - 1e-3 || $y1 < $region_y1 - 1e-3 || $x2 > $region_x2 + 1e-3 || $y2 > $region_y2 + 1e-3} {
+        lappend problems "lies outside the $region"
+    }
+    foreach {label keepout} $keepouts {
+        if {[overlap $box $keepout] > 0} { lappend problems "overlaps the $label" }
+    }
+    if {[llength $problems]} {
+        incr misplaced
+        result 0 [format "%s at (%.3f, %.3f) %s" $name $x1 $y1 [join $problems {, }]]
+    }
+}
+result [expr {$checked > 0 && $misplaced == 0}] \
+    "spares inside their table regions and clear of channels, fences and macro halos: [expr {$checked - $misplaced}] of $checked"
+
+# group places
+set places {}
+set worst_spread {0.0 none none}
+dict for {key names} $spare_groups {
+    set centres {}
+    foreach name $names {
+        if {[dict exists $spare_cells $name]} { lappend centres $name [centre [dict get $spare_cells $name]] }
+    }
+    if {![llength $centres]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach {name point} $centres {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    set place_x [expr {$sum_x / ([llength $centres] / 2)}]
+    set place_y [expr {$sum_y / ([llength $centres] / 2)}]
+    lappend places $key $place_x $place_y
+    foreach {name point} $centres {
+        set distance [expr {abs([lindex $point 0] - $place_x) + abs([lindex $point 1] - $place_y)}]
+        if {$distance > [lindex $worst_spread 0]} { set worst_spread [list $distance $name $key] }
+    }
+}
+result [expr {[lindex $worst_spread 0] <= $spare_group_spread}] [format \
+    "group spread: every spare within %.1f um of its group's place, worst %.1f um (%s)" \
+    $spare_group_spread [lindex $worst_spread 0] [lindex $worst_spread 1]]
+
+# rules 1 and 2
+# Registers of the channels and strips are the flops that a fence holds or whose centre lies in a channel
+# or fence box, the sample registers among them. Pin registers outside the channels, such as those of the
+# strobes at the south edge, count as logic flops. Every other flop must lie in a logic region.
+set logic_boxes [lmap name {"north centre" "middle band" "south centre"} {dict get $regions $name}]
+set enclosed_boxes [concat [dict values $channels] $fence_boxes]
+set logic_flops {0 0.0 none none}
+set enclosed_flops {0 0.0 none none}
+set stray_flops {}
+foreach inst $flops {
+    set name [$inst getName]
+    if {[dict exists $spare_cells $name]} continue
+    lassign [centre $inst] x y
+    if {[$inst getGroup] ne "NULL" || [within $x $y $enclosed_boxes]} {
+        set rule enclosed_flops
+    } elseif {[within $x $y $logic_boxes]} {
+        set rule logic_flops
+    } else {
+        lappend stray_flops $name
+        continue
+    }
+    lassign [set $rule] count worst worst_name worst_group
+    lassign [nearest_place $x $y] distance key
+    incr count
+    if {$distance > $worst} { set worst $distance; set worst_name $name; set worst_group $key }
+    set $rule [list $count $worst $worst_name $worst_group]
+}
+result [expr {[llength $stray_flops] == 0}] "flops in neither a logic region, a channel nor a fence: [llength $stray_flops] [lrange $stray_flops 0 4]"
+lassign $logic_flops count worst worst_name worst_group
+result [expr {$count > 0 && $worst <= $spare_flop_reach}] [format \
+    "rule 1: %d flops of the logic regions within %.1f um of a group, worst %.1f um (%s, nearest %s)" \
+    $count $spare_flop_reach $worst $worst_name $worst_group]
+lassign $enclosed_flops count worst worst_name worst_group
+result [expr {$count > 0 && $worst <= $spare_channel_reach}] [format \
+    "rule 2: %d registers of the channels and strips within %.1f um of a group, worst %.1f um (%s, nearest %s)" \
+    $count $spare_channel_reach $worst $worst_name $worst_group]
+
+# channel mouths and port-0 strips
+# A mouth is the middle of the channel's inner end. A strip's reach is measured to the nearest point of
+# its part beside the macro, which is the part outside the channel.
+set worst_mouth 0.0
+dict for {name box} $channels {
+    lassign $box x1 y1 x2 y2
+    set x [expr {[string match *west $name] ? $x2 : $x1}]
+    set y [expr {($y1 + $y2) / 2}]
+    lassign [nearest_place $x $y] distance key
+    set worst_mouth [expr {max($worst_mouth, $distance)}]
+    result [expr {$distance <= $spare_mouth_reach}] [format "%s channel mouth at (%.2f, %.2f): %s at %.1f um (at most %.1f)" \
+        $name $x $y $key $distance $spare_mouth_reach]
+}
+set strips 0
+set worst_strip 0.0
+foreach region [$block getRegions] {
+    if {![regexp {^u_(history|message)_u_ram_} [$region getName]]} continue
+    set beside {}
+    foreach boundary [$region getBoundaries] {
+        set box [box_um $boundary]
+        set in_channel 0
+        foreach channel_box [dict values $channels] {
+            if {[overlap $box $channel_box] > 0} { set in_channel 1 }
+        }
+        if {!$in_channel} { lappend beside $box }
+    }
+    if {[llength $beside] != 1} {
+        result 0 "[$region getName] has [llength $beside] strip parts beside its macro (1 expected)"
+        continue
+    }
+    incr strips
+    lassign [lindex $beside 0] x1 y1 x2 y2
+    set best {1e30 none}
+    foreach {key place_x place_y} $places {
+        set distance [expr {max($x1 - $place_x, 0, $place_x - $x2) + max($y1 - $place_y, 0, $place_y - $y2)}]
+        if {$distance < [lindex $best 0]} { set best [list $distance $key] }
+    }
+    lassign $best distance key
+    set worst_strip [expr {max($worst_strip, $distance)}]
+    result [expr {$distance <= $spare_strip_reach}] [format "%s strip beside the macro (%.2f %.2f %.2f %.2f): %s at %.1f um (at most %.1f)" \
+        [$region getName] $x1 $y1 $x2 $y2 $key $distance $spare_strip_reach]
+}
+set macro_count [expr {[llength $history] + [llength $message]}]
+result [expr {$strips == $macro_count}] "port-0 strips beside the macros: $strips of $macro_count"
+
+# tie nets
+# Every input of this mix is tied low, so each must sit on the LO net of its own group's tie cell.
+set tied_pins 0
+set faulty_groups {}
+dict for {key names} $spare_groups {
+    set tie NULL
+    set members {}
+    foreach name $names {
+        if {![dict exists $spare_cells $name]} continue
+        set inst [dict get $spare_cells $name]
+        if {[[$inst getMaster] getName] eq $spare_tie_master} { set tie $inst } else { lappend members $inst }
+    }
+    set net [$block findNet ${key}_tie]
+    set problems {}
+    if {$net eq "NULL"} { lappend problems "has no net ${key}_tie" }
+    if {$tie eq "NULL"} {
+        lappend problems "has no tie cell"
+    } else {
+        if {$net ne "NULL" && [[$tie findITerm LO] getNet] ne $net} { lappend problems "[$tie getName] LO is off ${key}_tie" }
+        set high [[$tie findITerm HI] getNet]
+        if {$high ne "NULL"} { lappend problems "[$tie getName] HI drives [$high getName]" }
+    }
+    foreach inst $members {
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {$net ne "NULL" && [$iterm getNet] eq $net} { incr tied_pins } else { lappend problems "[$inst getName] $pin is off ${key}_tie" }
+            } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend problems "[$inst getName] $pin drives [[$iterm getNet] getName]"
+            }
+        }
+    }
+    if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { lappend problems "${key}_tie reaches a port" }
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {($inst eq $tie && [[$iterm getMTerm] getName] eq "LO") || ($inst in $members && [$iterm isInputSignal])} continue
+            lappend problems "${key}_tie also reaches [$inst getName] [[$iterm getMTerm] getName]"
+        }
+    }
+    foreach problem $problems { result 0 "$key: $problem" }
+    if {[llength $problems]} { lappend faulty_groups $key }
+}
+result [expr {[llength $faulty_groups] == 0 && $tied_pins > 0}] [format \
+    "tie nets: %d spare inputs on their group's tie LO net; groups with a loose input, a foreign load or a connected output: %d of %d %s" \
+    $tied_pins [llength $faulty_groups] [dict size $spare_groups] [lrange $faulty_groups 0 4]]
+
+puts [format "spare summary: %d groups (expected %d), %d cells; rule 1 worst %.1f um over %d flops, rule 2 worst %.1f um over %d registers, mouths worst %.1f um, strips worst %.1f um, spread worst %.1f um" \
+    [dict size $spare_groups] $expected_groups [dict size $spare_cells] [lindex $logic_flops 1] [lindex $logic_flops 0] \
+    [lindex $enclosed_flops 1] [lindex $enclosed_flops 0] $worst_mouth $worst_strip [lindex $worst_spread 0]]
 
 puts "floorplan check: $failures failures"
 exit [expr {$failures ? 1 : 0}]

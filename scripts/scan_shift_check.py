@@ -16,6 +16,9 @@ PASS_LINE = "SCAN SHIFT PASS"
 
 FLOP = re.compile(r"^\s*(sky130_fd_sc_hd__sdf\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
+TIE = re.compile(r"^\s*sky130_fd_sc_hd__conb_1\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+SPARE_COLUMNS = ["name", "master", "group", "region", "x", "y"]
+SPARE_TIED_PINS = ("CLK", "RESET_B", "SCE")
 
 
 def fail(message):
@@ -57,13 +60,80 @@ def read_flops(text):
     return flops
 
 
+def read_spares(path):
+    if not Path(path).is_file():
+        fail(f"no spare table {path}")
+    with open(path, newline="") as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or list(rows[0]) != SPARE_COLUMNS:
+        fail(f"{path} does not have the columns {', '.join(SPARE_COLUMNS)}")
+    masters = {}
+    for row in rows:
+        if None in row or any(value is None or not value.strip() for value in row.values()):
+            fail(f"{path}: unreadable row {row}")
+        name = row["name"].replace("\\", "")
+        if name in masters:
+            fail(f"{path}: {name} is listed twice")
+        masters[name] = row["master"]
+    return masters
+
+
+# spare flops
+# A spare flop is set aside only when the table names it with its master and its clock, reset and scan
+# enable sit on a conb_1 LO net or a constant 0, so that it can neither shift nor stand in for a chain flop.
+def loose_pins(pins, low_nets):
+    return [f"{pin} on {pins.get(pin, 'nothing')}" for pin in SPARE_TIED_PINS
+            if not (re.fullmatch(r"1'[bh]0", pins.get(pin, "")) or pins.get(pin) in low_nets)]
+
+
+def set_aside_spares(path, text, flops):
+    masters = read_spares(path)
+    low_nets = {dict(PIN.findall(body)).get("LO") for _, body in TIE.findall(text)} - {None}
+    by_name = {name.lstrip("\\"): (match.group(1), pins) for name, (match, pins) in flops.items()}
+
+    spares = set()
+    problems = []
+    for name, master in masters.items():
+        if name in by_name:
+            netlist_master, pins = by_name[name]
+        elif master.startswith("sky130_fd_sc_hd__sdf"):
+            other = re.search(rf"^\s*(\S+)\s+\\?{re.escape(name)}\s*\(", text, re.M)
+            netlist_master, pins = (other.group(1) if other else None), {}
+        else:
+            continue
+        if netlist_master is None:
+            problems.append(f"spare flop {name}: not in the netlist")
+        elif netlist_master != master:
+            problems.append(f"spare flop {name}: {netlist_master} in the netlist, {master} in the table")
+        elif loose_pins(pins, low_nets):
+            problems.append(f"spare flop {name}: {', '.join(loose_pins(pins, low_nets))}, "
+                            "neither a conb_1 LO net nor a constant 0")
+        else:
+            spares.add(name)
+    for problem in problems:
+        print(f"scan shift check: {problem}", file=sys.stderr)
+    if problems:
+        fail(f"{len(problems)} rows of {path} are no tied spare flop of the netlist")
+    stray = sorted(name for name, (master, pins) in by_name.items()
+                   if name not in spares and not loose_pins(pins, low_nets))
+    return spares, stray
+
+
 def run_check(arguments):
     lengths = read_table(arguments.chains)
     netlist = Path(arguments.netlist)
     if not netlist.is_file():
         fail(f"no netlist {netlist}")
-    flops = read_flops(netlist.read_text())
-    if sum(lengths) != len(flops):
+    text = netlist.read_text()
+    flops = read_flops(text)
+    spares = set()
+    if arguments.spares:
+        spares, stray = set_aside_spares(arguments.spares, text, flops)
+        if sum(lengths) != len(flops) - len(spares):
+            fail(f"the chains hold {sum(lengths)} flops but {netlist} has {len(flops)} scan flops less "
+                 f"{len(spares)} tied spares of {arguments.spares}; tied but not in the table: "
+                 f"{len(stray)} {' '.join(stray[:5])}")
+    elif sum(lengths) != len(flops):
         fail(f"the chains hold {sum(lengths)} flops but {netlist} has {len(flops)} scan flops")
 
     out = Path(arguments.out)
@@ -94,7 +164,8 @@ def run_check(arguments):
     failed = [line for line in lines if line.startswith(("ERROR", "FATAL", "SCAN SHIFT FAIL"))]
     if status != 0 or len(passed) != 1 or failed:
         fail(f"failed (simulator exit {status}, log in {log_path})")
-    print(f"scan shift check passed: {CHAINS} chains, {sum(lengths)} flops")
+    print(f"scan shift check passed: {CHAINS} chains, {sum(lengths)} flops"
+          + (f", {len(spares)} tied spare flops outside the chains" if arguments.spares else ""))
 
 
 def write_ungated(arguments, text):
@@ -152,6 +223,7 @@ def main():
     check.add_argument("--simulator", required=True, help="simulator command with the cell models")
     check.add_argument("--out", required=True)
     check.add_argument("--timeout", type=int, default=600)
+    check.add_argument("--spares", help="spare cell table; its tied flops may stay outside the chains")
     check.set_defaults(action=run_check)
 
     broken = commands.add_parser("break", help="write a netlist copy with one chain link broken")
