@@ -308,13 +308,13 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each revision gets its own folder. make handoff writes the views of release 1.2, handoff-r1p1 those of
-# release 1.1 and handoff-r1p0 those of release 1.0. Each corner's timing view and extraction come from a session of
-# their own, and each mode's SDC is written out flat with the clocks propagated. The Liberty views are
-# written from the functional mode.
+# Each revision gets its own folder. make handoff writes the views of release 1.2, handoff-r1p3 those of
+# release 1.3 with the spare table, handoff-r1p1 those of release 1.1 and handoff-r1p0 those of release
+# 1.0. Each corner's timing view and extraction come from a session of their own, and each mode's SDC is
+# written out flat with the clocks propagated. The Liberty views are written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
-HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85
+HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85 r1p3-base r1p3-eco85
 HANDOFF_FOLDER_base := build/final
 HANDOFF_SDC_base := constraints
 HANDOFF_FOLDER_eco85 = build/eco85/$(ECO85_LAST)
@@ -327,9 +327,14 @@ HANDOFF_FOLDER_r1p2-base := build/r1p2/base/change
 HANDOFF_SDC_r1p2-base := constraints
 HANDOFF_FOLDER_r1p2-eco85 := build/r1p2/eco85/change
 HANDOFF_SDC_r1p2-eco85 := constraints/eco85
+HANDOFF_FOLDER_r1p3-base := build/r1p3/base/change
+HANDOFF_SDC_r1p3-base := constraints
+HANDOFF_FOLDER_r1p3-eco85 := build/r1p3/eco85/change
+HANDOFF_SDC_r1p3-eco85 := constraints/eco85
 
-.PHONY: handoff handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
+.PHONY: handoff handoff-r1p3 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
 handoff: handoff-r1p2-base handoff-r1p2-eco85
+handoff-r1p3: handoff-r1p3-base handoff-r1p3-eco85
 handoff-r1p1: handoff-r1p1-base handoff-r1p1-eco85
 handoff-r1p0: handoff-base handoff-eco85
 
@@ -339,6 +344,8 @@ handoff-r1p1-base: r1p1-base
 handoff-r1p1-eco85: r1p1-eco85
 handoff-r1p2-base: r1p2-base
 handoff-r1p2-eco85: r1p2-eco85
+handoff-r1p3-base: r1p3-base
+handoff-r1p3-eco85: r1p3-eco85
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	@rm -rf build/handoff/$* && mkdir -p build/handoff/$*
@@ -355,6 +362,7 @@ $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROU
 	  test -s build/handoff/$*/sbas_uplink_$$mode.sdc || exit 1; \
 	done
 	cp $(HANDOFF_FOLDER_$*)/sbas_uplink.def $(HANDOFF_FOLDER_$*)/sbas_uplink.gds $(HANDOFF_FOLDER_$*)/sbas_uplink.v build/handoff/$*/
+	@if [ -f $(HANDOFF_FOLDER_$*)/spares.tsv ]; then cp $(HANDOFF_FOLDER_$*)/spares.tsv build/handoff/$*/; fi
 	@test -s build/handoff/$*/sbas_uplink.lef
 	@ls build/handoff/$*
 
@@ -521,7 +529,7 @@ define own_checks
 	  || { echo "$(1) floorplan check: FAIL"; status=1; };
 endef
 
-.PHONY: signoff signoff-r1p1 signoff-r1p0
+.PHONY: signoff signoff-r1p3 signoff-r1p1 signoff-r1p0
 # The two sign-offs of a release run side by side, each with half the threads, and print their logs in turn.
 SIGNOFF_SIDE_THREADS := 7
 
@@ -542,6 +550,10 @@ endef
 signoff: r1p2
 	$(call release_signoff,r1p2,$(R1P2_SIGNOFF_base),$(R1P2_SIGNOFF_eco85))
 
+# Release 1.3 is not yet signed off: signoff-r1p3 runs its checks and sign-off on their own.
+signoff-r1p3: r1p3
+	$(call release_signoff,r1p3,$(R1P3_SIGNOFF_base),$(R1P3_SIGNOFF_eco85))
+
 signoff-r1p1: r1p1
 	$(call release_signoff,r1p1,$(R1P1_SIGNOFF_base),$(R1P1_SIGNOFF_eco85))
 
@@ -559,3 +571,4 @@ signoff-r1p0: finish eco85
 include flow/eco85.mk
 include flow/r1p1.mk
 include flow/r1p2.mk
+include flow/r1p3.mk

@@ -336,8 +336,10 @@ repository. Its text already carries the fixes of these four findings.
        ``scan_en``, and the test enable is tied low. In capture
        ``scan_en`` is 0 and the enable comes from the scan flop alone.
      - the stage's construction and the reference netlist, which has the
-       same NOR. Both equivalence proofs hold ``scan_en`` at 0, so no
-       check proves the stop in shift itself.
+       same NOR. Both equivalence proofs hold ``scan_en`` at 0, so the
+       stop in shift itself was unproved until the macro clock check in
+       shift, which runs on every 1.2 and 1.3 netlist and fails on the
+       1.1 one (run 31)
    * - 28
      - moderate
      - The 1.1 stage timed slow and fast only, while the gate's delay
@@ -362,3 +364,52 @@ repository. Its text already carries the fixes of these four findings.
        the mutants that sign-off set aside and gives the reason for any
        survivor.
      - the mutants check of the 85 MHz 1.2 copy in CI and in run 29
+
+The 1.3 change order
+====================
+
+The change order of release 1.3 was reviewed before any of it was built,
+by working cases through it against the requirements and the released
+repository. Its text already carries the fixes of these three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 8 30 30 20
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 30
+     - serious
+     - Routing the tie nets with an incremental route moves neighbours:
+       the 1.2 stage's route moved 49 nets that it had not changed
+       (run 28). That breaks the held layers and the stage's own
+       comparison of every existing net.
+     - The tie nets are routed in a scratch session where every other
+       net is held, and only their wiring is spliced into the layout
+       (``flow/held_route.tcl``, ``scripts/def_nets.py``). The stage
+       compares every net of the 1.2 layout with its start, line for
+       line, and stops on any difference.
+     - the stage's net comparison and the frozen check of both 1.3
+       sign-offs (runs 31 and 32)
+   * - 31
+     - serious
+     - Spare flops are in no chain, and both the scan shift check and
+       the floorplan check fail on any scan flop outside a chain.
+     - Both checks, and the scan rule in the specification, set aside
+       exactly the flops of the spare table, matched by name and master
+       and with clock, reset and scan enable tied to their group's tie
+       cell. Any other flop outside a chain still fails.
+     - ``make test-spare-exclusion``, which drops one flop's row from
+       the table and sees both checks fail on it (run 32)
+   * - 32
+     - serious
+     - One distance rule for every register cannot hold: the channels
+       are blocked, and the ``dl_l1_*`` pin registers sit 360 to 460 um
+       from the nearest legal row.
+     - A second rule, with its own bound, covers the channel and strip
+       registers, and a group stands at the inner mouth of each channel
+       and beside each SRAM's port-0 strip.
+     - the floorplan and spare check on both 1.3 layouts (run 32)

@@ -73,6 +73,11 @@ word included. The views change: 18 cells and 165 (81.84 MHz) or 161
      - ``build/handoff/r1p2-eco85/``
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
+Release 1.3, not yet signed off, adds spare cells to both 1.2 layouts
+for later metal-only fixes (see Spare cells). Its views, written by
+``make handoff-r1p3``, carry the spare table; ports, registers, timing
+and power are those of 1.2.
+
 Release 1.1 (commit ``3f20c8f``) has the same registers and ports; its
 views are written by ``make handoff-r1p1``.
 
@@ -166,6 +171,30 @@ revision beside its layout (``scan_chains.tsv``). ``scan_en`` must
 arrive within 16 ns (40% of the 40 ns test period) of either scan clock
 and must not change within the hold time at the scan muxes, which the
 capture mode's constraints give.
+
+Spare cells
+===========
+
+Each 1.3 layout holds 46 groups of spare cells, 13 in the north centre,
+21 in the middle band and 12 in the south centre, with one group at the
+inner end of each channel and one beside each SRAM's port-0 strip. Each
+group holds a tie cell (``conb_1``), ``inv_2``, ``inv_8``, ``buf_2``,
+``buf_8``, ``nand2_2``, ``nor2_2``, ``xor2_1``, ``mux2_2``, ``a21oi_2``
+and a scan flop with asynchronous reset (``sdfrtp_1``). The tie cell's
+``LO`` holds every spare input low, so each spare flop is held in reset
+with its clock low, and every spare output is open. The spare flops are
+in no scan chain.
+
+``spares.tsv`` beside each layout and in its hand-off folder lists every
+spare with its master, group, region and origin (um). A metal-only fix
+takes the spares it needs from the nearest group, disconnects their
+inputs from the tie net, wires them into the logic on the routing
+layers, and leaves the base layers as they are. Its nets are routed with
+every other net held, as the 1.3 stage routes the tie nets
+(``flow/held_route.tcl``), and the fix is judged by sign-off's frozen
+``base_layers``. A spare flop joins a chain through its ``SCD`` and
+``SCE`` pins, and its clock and reset must then come from the domain
+that the chain shifts in.
 
 Views
 =====

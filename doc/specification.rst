@@ -531,6 +531,213 @@ The change recovers 12.09 mW of 12.11 at 81.84 MHz and 12.56 of 12.58 at
 few accesses of the workload; the gates and hold buffers add about
 0.01 mW.
 
+Release 1.3 spare cells
+=======================
+
+Release 1.3 plants spare cells in both shipped revisions, as an ECO on
+their routed 1.2 databases, so that a later fix (a register bit, an
+inverted strobe, a missing qualifier) can be made by rewiring spares in
+metal alone, with the base layers kept. Nothing changes in function:
+the spares are tied off, their outputs stay open, and the RTL, model,
+bench and 1.1 patches stand. The metal-only change that uses them is a
+later job.
+
+The mix
+-------
+
+Every group holds the same eleven cells. They cover what a metal fix
+usually needs: drive to repair a path, the basic gates, a selector, a
+complex gate and a register that can join a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Area (um2)
+     - Use
+   * - ``conb_1``
+     - 3.75
+     - the group's tie cell; its ``LO`` ties every spare input
+   * - ``inv_2``, ``inv_8``
+     - 3.75, 11.26
+     - inversion, and a strong inverter for a long net
+   * - ``buf_2``, ``buf_8``
+     - 5.00, 15.01
+     - delay or hold padding, and a strong buffer
+   * - ``nand2_2``, ``nor2_2``
+     - 6.26, 6.26
+     - gating and qualifying
+   * - ``xor2_1``
+     - 8.76
+     - a polarity that the fix must choose per bit
+   * - ``mux2_2``
+     - 11.26
+     - selecting between two sources
+   * - ``a21oi_2``
+     - 8.76
+     - an AND-OR-invert for a set or clear term
+   * - ``sdfrtp_1``
+     - 31.28
+     - a register with asynchronous reset, whose scan pins let a fix
+       stitch it into a chain
+
+A group is 111.36 um2. Its tie net holds every spare input low, so each
+spare flop has its clock low and its reset asserted and holds 0. Names
+carry the region and group (``spare_mb_g21_nand2_2``, tie net
+``spare_mb_g21_tie``), and each stage that follows sets ``dont_touch``
+on them by that name. The spare flops are in no scan chain, and the
+scan rule sets them aside (see Test and clock gating).
+
+Count and placement
+-------------------
+
+The groups make about 1% of the placed cells, fill and taps aside:
+50,624 cells at 81.84 MHz and 50,738 at 85 MHz give 46 groups of 11,
+506 cells and 5,122.41 um2 in each revision. They are shared among the
+north centre, the middle band and the south centre by each region's
+cells (about 13,900, 23,000 and 12,900, so 13, 21 and 12 groups). Ten
+of them are fixed: one at the inner mouth of each channel and one
+beside each SRAM's port-0 strip, at its end by the channel. The rest go
+where the cells are, by a k-means of the cell positions in which the
+registers of the register bank, bridge, epoch timer, loop processor and
+AHB port count three times, so groups are denser there than over the
+correlators. No spare stands in a channel, a fence or a macro's halo.
+
+The layout is routed, and every net of it must keep its wiring, so a
+spare fits only in free sites where its pins can still be reached:
+where the via from each pin to met1 keeps clear of routed met1, and
+preferably met2 too. The flop has met1 of its own, two straps of 8 um
+across the middle of its row, which routed met1 almost always crosses.
+On the 1.2 layouts about 1,350 places of the 81.84 MHz one fit it, and
+none lie in the middle band's east part or beside the message SRAMs'
+strips. Each group's flop therefore takes the fitting place nearest to
+the planned one (up to 226 and 244 um away, in run 32), and the
+group's other cells gather within 35 um of it.
+
+Distance rules
+--------------
+
+Distances are Manhattan, to a group's place, the mean of its cells'
+centres.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Bound (um)
+     - Reason
+   * - every flop of the logic regions
+     - 260
+     - 46 groups over about 1.02 mm2 stand at a pitch of about 150 um,
+       which an even grid would meet everywhere; the weighting thins the
+       groups over the correlators to about 1.75 pitches
+   * - every register in a channel or a strip
+     - 740
+     - the channels are blocked: the channel's length (683 um), half
+       its width (30 um) and the mouth group's offset (21 um)
+   * - a group from each channel's inner mouth
+     - 100
+     - the group is planned 21 um inside the mouth
+   * - a group from each SRAM's port-0 strip
+     - 200
+     - the flop's places near the message SRAMs' strips lie 110 to
+       170 um away
+   * - every spare from its group's place
+     - 40
+     - a group of eleven cells gathered within 35 um of its flop
+
+In run 32 the 81.84 MHz layout misses the mouth rule at the two upper
+channels (113.8 and 106.1 um) and the 85 MHz layout misses it there too
+(134.4 and 107.3 um) and misses the flop rule (294.3 um), because the
+fixed groups' flops found no place nearer. These stay as misses until a
+placement that plans on the flop's fitting places meets them.
+
+How it is made
+--------------
+
+Releases 1.0, 1.1 and 1.2 stay buildable and unchanged. Two builds of
+the 1.2 stages agreed byte for byte (runs 28 and 29), and
+``eco/r1p2_finals.sha256`` holds the hashes that the build checks before
+a 1.3 stage starts. One stage per revision (``flow/r1p3.mk``) reads the
+1.2 database at the slow, typical and fast corners with the parasitics
+of the 1.2 layout, plans the groups, finds their sites, creates the
+cells, ties their inputs and checks with the legalizer, every 1.2 cell
+locked, that no spare has to move. Fill is taken out only where a spare
+lands and put back around it. The supplies are connected by script and
+counted.
+
+The tie nets are routed on met1 and met2 in a scratch session opened
+from the DEF (``flow/held_route.tcl``), in which every other net is
+held: as routing obstructions within 30 um of the spares, and as
+special wiring elsewhere. Only the tie nets' wiring is spliced into the
+layout (``scripts/def_nets.py``), and the stage compares every net of
+the 1.2 layout with its start, line for line, and stops on any
+difference. The design rules around each tie net are then checked with
+all the metal around it. A round whose tie wiring breaks a rule (the
+router crossed held met2 beside one group in both revisions) is
+followed by one that avoids the spare nearest to each violation; three
+rounds are allowed. The same procedure serves the later metal-only
+change, with its changed nets in place of the tie nets.
+
+Budgets
+-------
+
+The spares and their tie cells are the only change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - 81.84 MHz
+     - 85 MHz
+   * - changed cells
+     - 506 (46 x 11)
+     - 506 (46 x 11)
+   * - cell area
+     - 611,392.62 um2 (606,270.21 + 5,122.41)
+     - 612,080.78 um2 (606,958.37 + 5,122.41)
+   * - the 85 MHz ECOs together, from run 18's base
+     -
+     - 597 + 506 = 1,103 of 2,015 cells, 612,080.78 of 617,086.21 um2
+   * - power on the workload
+     - 53.6 mW
+     - 54.9 mW
+
+Timing before and after
+-----------------------
+
+Every 1.2 net keeps its wiring, and the tie nets are constant. At each
+corner, on the parasitics extracted from each layout (ns, 1.2 / 1.3,
+run 32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - setup WNS
+     - hold WNS
+   * - 81.84 MHz, slow
+     - +0.527 / +0.526
+     - +0.361 / +0.361
+   * - 81.84 MHz, typical
+     - +4.141 / +4.141
+     - +0.165 / +0.165
+   * - 81.84 MHz, fast
+     - +4.510 / +4.509
+     - +0.101 / +0.101
+   * - 85 MHz, slow
+     - +0.133 / +0.132
+     - +0.355 / +0.355
+   * - 85 MHz, typical
+     - +3.936 / +3.936
+     - +0.166 / +0.166
+   * - 85 MHz, fast
+     - +4.305 / +4.305
+     - +0.101 / +0.101
+
+TNS is 0 throughout. The 1 ps moves come from the extraction, which
+adds the coupling of the new tie wires to their neighbours.
+
 Memories
 ========
 
@@ -633,7 +840,10 @@ Test and clock gating
 =====================
 
 Every flop is scanned, in 32 chains of at most 400 flops, each within
-one clock domain, so no chain needs a lockup latch. Chains are stitched
+one clock domain, so no chain needs a lockup latch. From release 1.3 the
+spare flops are the only exception: each flop of the spare table, with
+its clock, reset and scan enable tied by its group's tie cell, stays
+outside the chains until a metal fix stitches it in. Chains are stitched
 by location after the first global placement and never end on a
 synchronizer's first stage. ``scan_out`` is held low outside test mode.
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
