@@ -682,7 +682,8 @@ change, with its changed nets in place of the tie nets.
 Budgets
 -------
 
-The spares and their tie cells are the only change.
+The spares and their tie cells are the only change. The area bounds
+are the exact sums, rounded up to 0.01 um2.
 
 .. list-table::
    :header-rows: 1
@@ -694,11 +695,11 @@ The spares and their tie cells are the only change.
      - 506 (46 x 11)
      - 506 (46 x 11)
    * - cell area
-     - 611,392.62 um2 (606,270.21 + 5,122.41)
-     - 612,080.78 um2 (606,958.37 + 5,122.41)
+     - 611,392.63 um2 (606,270.2112 + 5,122.4128)
+     - 612,080.79 um2 (606,958.3712 + 5,122.4128)
    * - the 85 MHz ECOs together, from run 18's base
      -
-     - 597 + 506 = 1,103 of 2,015 cells, 612,080.78 of 617,086.21 um2
+     - 597 + 506 = 1,103 of 2,015 cells, 612,080.79 of 617,086.21 um2
    * - power on the workload
      - 53.6 mW
      - 54.9 mW

@@ -34,6 +34,10 @@ from a clean checkout of ``77a0555`` and passed with ``signoff run
 --release`` at ``c810929``. Rows 27 to 30 are at each revision's own
 period; their hold is at the fast corner, where it is least.
 
+Release 1.3 (runs 31 and 32, ``019-r1p3-spares.rst``) adds spare-cell
+groups to both routed 1.2 databases. It is built but not signed off: the
+project's spare check fails on both layouts.
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
@@ -365,3 +369,23 @@ run 16's database.
      - 0
      - 606,270 and 606,958
      - `018-release12.rst <018-release12.rst>`_
+   * - 31
+     - 1.3 spare stage, eight trials on the 81.84 MHz 1.2 database, and
+       the checks' trials on bad inputs
+     - -
+     - -
+     - -
+     -
+     - 0 in the last trial (24 and 1 before)
+     - -
+     - `019-r1p3-spares.rst <019-r1p3-spares.rst>`_
+   * - 32
+     - both 1.3 stages, own checks (spare check fails on both), trial
+       sign-off of both
+     - +0.526 and +0.132
+     - 0
+     - +0.101 and +0.101 (fast corner)
+     -
+     - 0 around the spares
+     - 611,392.62 and 612,080.78
+     - `019-r1p3-spares.rst <019-r1p3-spares.rst>`_

@@ -98,10 +98,12 @@ workload = "test=workload +period_ns=11.764"
 start = "build/r1p2/eco85/change/sbas_uplink.def"
 keep = ["clock_tree", "pins", "pin_order", "ports", "outline", "placement", "logic"]
 layers = ["met3", "via3", "met4", "via4", "met5"]
-reason = "release 1.3 adds spare-cell groups for later metal-only fixes, placed in free sites of the routed 1.2 database, with their tie nets on met1 and met2"
+except = ["spare_*_sdfrtp_1"]
+reason = "release 1.3 adds spare-cell groups for later metal-only fixes, placed in free sites of the routed 1.2 database, with their tie nets on met1 and met2. The spare flops (spare_*_sdfrtp_1) are registers that the 1.2 database does not have, so clock_tree and logic count each as added; their clock is tied low and they are in no tree"
 
 # change order
-# 46 groups of eleven cells, 111.36 um2 each: 506 cells of 5,122.41 um2, and nothing else changes.
+# 46 groups of eleven cells, 111.3568 um2 each: 506 cells of 5,122.4128 um2, and nothing else changes.
+# The area bound is the 1.2 layout's 606,958.3712 um2 and the spares', rounded up to 0.01 um2.
 [[goal]]
 figure = "eco_cell_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
@@ -109,7 +111,7 @@ max = 506
 
 [[goal]]
 figure = "cell_area_um2"
-max = 612080.78
+max = 612080.79
 
 # Counted from the frozen base of run 18, the three earlier ECOs changed 114 + 304 + 179 = 597 cells, and
 # the 85 MHz change order bounds them with the spares to 2,015 cells.
