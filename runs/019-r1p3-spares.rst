@@ -188,8 +188,8 @@ with the reason. ``goals`` failed on the area bound alone::
 
 The bound had been summed from the 1.2 area and the spares' area
 rounded to 0.01 um2 each, while the layouts hold 611,392.6240 and
-612,080.7840 um2 (summed from the DEFs by hand, as sign-off counts
-cells). The bounds are now the exact sums rounded up, 611,392.63 and
+612,080.7840 um2 (summed over the DEFs' cells with signal pins and the
+cell LEF's sizes by a one-off script, which is not committed). The bounds are now the exact sums rounded up, 611,392.63 and
 612,080.79 um2, which still allow no cell beyond the spares. A rerun of
 ``--only frozen,goals`` passed ``frozen`` on both (13 of 13, "frozen.except
 allows 46 changes" on the clock tree and logic) but could not judge the
