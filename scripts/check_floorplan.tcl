@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/r1p3/settings.tcl
+source flow/r1p3/rules.tcl
 foreach name {CHECK_DEF CHECK_START_DEF} {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
         puts "FAIL: $name is not set or names no file"

@@ -19,6 +19,20 @@ SPACING = 140
 MET2_KEEP = 160 + 140
 
 
+# A cell may stand as its row stands or mirrored left to right (the library's cells are symmetric in x
+# and y, and the 1.2 layouts hold both): R0 and MY in R0 rows, MX and R180 in MX rows.
+FLIPPED = {"R0": "MY", "MX": "R180"}
+
+
+def transform(box, orient, width, height):
+    x1, y1, x2, y2 = box
+    if orient in ("MX", "R180"):
+        y1, y2 = height - y2, height - y1
+    if orient in ("MY", "R180"):
+        x1, x2 = width - x2, width - x1
+    return x1, y1, x2, y2
+
+
 def fail(message):
     print(f"spare sites: {message}", file=sys.stderr)
     sys.exit(1)
@@ -89,8 +103,9 @@ class Layout:
 
     # Every pin to route needs one track crossing inside its li1 shape whose pads on met1 and met2 keep
     # clear of the routed metal.
-    def reachable(self, master, x, y, orient, strict=True):
+    def reachable(self, master, width, x, y, orient, strict=True):
         pins = self.pins.get(master, {})
+        cell_width = width * self.site
         blocked = self.blocked
         shift_x = shift_y = 0
         obstructions = pins.get("OBS", [])
@@ -102,9 +117,8 @@ class Layout:
             track = max(0, (y - 1000) // TRACK)
             blocked = self.blocked[track:track + (self.height + 2000) // TRACK + 2, column:column + 40000 // STEP].copy()
             shift_x, shift_y = column * STEP, track * TRACK
-            for index, (x1, y1, x2, y2) in enumerate(obstructions + metal):
-                if orient == "MX":
-                    y1, y2 = self.height - y2, self.height - y1
+            for index, box in enumerate(obstructions + metal):
+                x1, y1, x2, y2 = transform(box, orient, cell_width, self.height)
                 left, bottom, right, top = x + x1 - SPACING, y + y1 - SPACING, x + x2 + SPACING, y + y2 + SPACING
                 if ((near[:, 0] < right) & (near[:, 2] > left) & (near[:, 1] < top) & (near[:, 3] > bottom)).any():
                     return False
@@ -115,9 +129,8 @@ class Layout:
             if name == "OBS" or name.startswith("M1:") or f"M1:{name}" in pins:
                 continue
             found = False
-            for x1, y1, x2, y2 in boxes:
-                if orient == "MX":
-                    y1, y2 = self.height - y2, self.height - y1
+            for box in boxes:
+                x1, y1, x2, y2 = transform(box, orient, cell_width, self.height)
                 left, right = x + x1 + MCON_HALF - shift_x, x + x2 - MCON_HALF - shift_x
                 bottom, upper = y + y1 + MCON_HALF - shift_y, y + y2 - MCON_HALF - shift_y
                 first_x = -(-left // STEP)
@@ -151,24 +164,25 @@ class Layout:
         pins = self.pins.get(master, {})
         obstructions = [box for name, boxes in pins.items() if name == "OBS" or name.startswith("M1:") for box in boxes]
         found = []
-        for row_y, (x0, sites, orient) in self.rows.items():
+        for row_y, (x0, sites, row_orient) in self.rows.items():
             span = width + 2 * pad
             if sites < span:
                 continue
             run = np.convolve(self.free[row_y].astype(np.int32), np.ones(span, dtype=np.int32), mode="valid")
-            fits = run == span
-            origins = x0 + (np.arange(len(fits)) + pad) * self.site
             near = self.shapes_by_row.get(row_y, np.zeros((0, 4), dtype=np.int64))
-            for x1, y1, x2, y2 in obstructions:
-                if orient == "MX":
-                    y1, y2 = self.height - y2, self.height - y1
-                band = near[(near[:, 1] < row_y + y2 + SPACING) & (near[:, 3] > row_y + y1 - SPACING)]
-                for left, _, right, _ in band:
-                    fits &= ~((origins + x1 - SPACING < right) & (origins + x2 + SPACING > left))
-            for index in np.nonzero(fits)[0]:
-                site = int(index) + pad
-                if self.reachable(master, x0 + site * self.site, row_y, orient, strict=False):
-                    found.append((x0 + (site + width / 2) * self.site, row_y + self.height // 2, row_y, site))
+            for orient in (row_orient, FLIPPED[row_orient]):
+                fits = run == span
+                origins = x0 + (np.arange(len(fits)) + pad) * self.site
+                for box in obstructions:
+                    x1, y1, x2, y2 = transform(box, orient, width * self.site, self.height)
+                    band = near[(near[:, 1] < row_y + y2 + SPACING) & (near[:, 3] > row_y + y1 - SPACING)]
+                    for left, _, right, _ in band:
+                        fits &= ~((origins + x1 - SPACING < right) & (origins + x2 + SPACING > left))
+                for index in np.nonzero(fits)[0]:
+                    site = int(index) + pad
+                    if self.reachable(master, width, x0 + site * self.site, row_y, orient, strict=False):
+                        found.append((x0 + (site + width / 2) * self.site, row_y + self.height // 2, row_y, site, orient))
+        found.sort()
         return found
 
     def inside(self, region, row_y, site, width):
@@ -179,12 +193,12 @@ class Layout:
     def take_candidate(self, candidates, width, pad, x, y, region):
         order = sorted(range(len(candidates)), key=lambda index: abs(candidates[index][0] - x) + abs(candidates[index][1] - y))
         for index in order:
-            centre_x, centre_y, row_y, site = candidates[index]
+            centre_x, centre_y, row_y, site, orient = candidates[index]
             if not self.inside(region, row_y, site, width):
                 continue
             if self.free[row_y][max(0, site - pad):site + width + pad].all():
                 self.free[row_y][max(0, site - pad):site + width + pad] = False
-                return row_y, site, self.rows[row_y][2], abs(centre_x - x) + abs(centre_y - y)
+                return row_y, site, orient, abs(centre_x - x) + abs(centre_y - y)
         return None
 
     def place(self, master, width, pad, x, y, reach, region, strict):
@@ -210,10 +224,11 @@ class Layout:
         for value, row_y, site in candidates:
             if not self.inside(region, row_y, site, width):
                 continue
-            x0, sites, orient = self.rows[row_y]
-            if self.reachable(master, x0 + site * self.site, row_y, orient, strict):
-                self.free[row_y][max(0, site - pad):site + width + pad] = False
-                return row_y, site, orient, value
+            x0, sites, row_orient = self.rows[row_y]
+            for orient in (row_orient, FLIPPED[row_orient]):
+                if self.reachable(master, width, x0 + site * self.site, row_y, orient, strict):
+                    self.free[row_y][max(0, site - pad):site + width + pad] = False
+                    return row_y, site, orient, value
         return None
 
 
@@ -224,14 +239,24 @@ def main():
     parser.add_argument("--met1", required=True)
     parser.add_argument("--met2", required=True)
     parser.add_argument("--pins", required=True)
-    parser.add_argument("--cells", required=True,
-                        help="group, region, x, y, name, master, width in sites, padding in sites")
-    parser.add_argument("--regions", required=True, help="the plan's boxes, in um")
-    parser.add_argument("--reach", type=int, required=True, help="dbu")
-    parser.add_argument("--strict-reach", type=int, required=True, help="dbu")
     parser.add_argument("--avoid", help="sites where an earlier route of the spares broke a design rule")
-    parser.add_argument("--out", required=True)
+    # first call: the places where the group's widest cell fits, for the plan
+    parser.add_argument("--anchor", nargs=3, metavar=("MASTER", "WIDTH", "PAD"),
+                        help="the widest cell of a group, its width and padding in sites")
+    parser.add_argument("--places-out", help="where the first call writes the widest cell's places")
+    # second call: the groups' cells
+    parser.add_argument("--places", help="the widest cell's places, from the first call")
+    parser.add_argument("--cells", help="group, region, x, y, name, master, width in sites, padding in sites")
+    parser.add_argument("--regions", help="the plan's boxes, in um")
+    parser.add_argument("--reach", type=int, help="dbu")
+    parser.add_argument("--strict-reach", type=int, help="dbu")
+    parser.add_argument("--out")
     arguments = parser.parse_args()
+    if arguments.anchor:
+        if not arguments.places_out:
+            fail("--anchor needs --places-out")
+    elif None in (arguments.places, arguments.cells, arguments.regions, arguments.reach, arguments.strict_reach, arguments.out):
+        fail("placing the groups needs --places, --cells, --regions, --reach, --strict-reach and --out")
 
     layout = Layout(arguments)
     avoided = 0
@@ -243,6 +268,22 @@ def main():
             first = (int(row["x"]) - layout.rows[y][0]) // layout.site
             layout.free[y][first:first + int(row["width"])] = False
             avoided += 1
+    if arguments.anchor:
+        master, width, pad = arguments.anchor[0], int(arguments.anchor[1]), int(arguments.anchor[2])
+        if master not in layout.pins:
+            fail(f"{arguments.pins} has no pins of {master}")
+        found = layout.candidates(master, width, pad)
+        if not found:
+            fail(f"{master} fits nowhere")
+        with open(arguments.places_out, "w") as handle:
+            handle.write("x1\ty1\tx2\ty2\trow\tsite\torient\n")
+            for centre_x, centre_y, row_y, site, orient in found:
+                x1 = layout.rows[row_y][0] + site * layout.site
+                handle.write(f"{x1 / 1000:.3f}\t{row_y / 1000:.3f}\t{(x1 + width * layout.site) / 1000:.3f}\t"
+                             f"{(row_y + layout.height) / 1000:.3f}\t{row_y}\t{site}\t{orient}\n")
+        print(f"places for {master}: {len(found)} ({sum(1 for entry in found if entry[4] in FLIPPED.values())} of them "
+              f"mirrored), {layout.met1_count} met1 shapes held, {avoided} places avoided")
+        return
     groups = {}
     regions = {row["name"]: tuple(round(float(row[key]) * 1000) for key in ("x1", "y1", "x2", "y2"))
                for row in read_rows(arguments.regions, ["kind", "name", "region", "x1", "y1", "x2", "y2", "direction"])
@@ -253,12 +294,18 @@ def main():
     # The widest cell, the flop, takes the free place nearest to the plan, and the others gather to it.
     placed = []
     worst = 0
-    anchors = {}
-    for members in groups.values():
-        first = max(members, key=lambda row: int(row["width"]))
-        if first["master"] not in anchors:
-            anchors[first["master"]] = layout.candidates(first["master"], int(first["width"]), int(first["pad"]))
-    print("places for the widest cell: " + ", ".join(f"{master} {len(found)}" for master, found in anchors.items()))
+    anchors = []
+    for row in read_rows(arguments.places, ["x1", "y1", "x2", "y2", "row", "site", "orient"]):
+        row_y, site = int(row["row"]), int(row["site"])
+        if row_y not in layout.rows or row["orient"] not in (layout.rows[row_y][2], FLIPPED[layout.rows[row_y][2]]):
+            fail(f"{arguments.places}: a place on no row or in a wrong orientation: {row}")
+        anchors.append((round((float(row["x1"]) + float(row["x2"])) * 500), row_y + layout.height // 2, row_y, site,
+                        row["orient"]))
+    if not anchors:
+        fail(f"{arguments.places} lists no places")
+    widest = {max(members, key=lambda row: int(row["width"]))["master"] for members in groups.values()}
+    if len(widest) != 1:
+        fail(f"the groups' widest cells differ: {sorted(widest)}")
     drift = 0
     relaxed = 0
     for group, members in groups.items():
@@ -266,7 +313,7 @@ def main():
         x, y = int(members[0]["x"]), int(members[0]["y"])
         for index, row in enumerate(members):
             if index == 0:
-                found = layout.take_candidate(anchors[row["master"]], int(row["width"]), int(row["pad"]), x, y,
+                found = layout.take_candidate(anchors, int(row["width"]), int(row["pad"]), x, y,
                                               regions[row["region"]])
                 drift = max(drift, found[3] if found else 0)
             else:

@@ -63,7 +63,8 @@ foreach name $new_nets {
             set distance [expr {max(0, [$cell xMin] - $x, $x - [$cell xMax]) + max(0, [$cell yMin] - $y, $y - [$cell yMax])}]
             if {$distance < $best} { set best $distance; set nearest [$term getInst] }
         }
-        lappend avoid [list [$nearest getName] {*}[$nearest getLocation] [expr {[[$nearest getMaster] getWidth] / [dbu $site_width]}]]
+        set entry [list [$nearest getName] {*}[$nearest getLocation] [expr {[[$nearest getMaster] getWidth] / [dbu $site_width]}]]
+        if {$entry ni $avoid} { lappend avoid $entry }
     }
     close $channel
 }

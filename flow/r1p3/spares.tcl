@@ -49,6 +49,7 @@ proc eco_slack_figures {} {
     return $figures
 }
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set start [eco_inventory]
 set start_figures [eco_report_slack $eco_out/slack_start.tsv "start, the 1.2 layout's parasitics"]
@@ -106,8 +107,8 @@ dict for {name box} $channels {
 
 # port-0 strips
 # A wrapper's strip is a fence with one part along the macro's port-0 edge, inside the channel, and one
-# beside the macro's inner side. The group goes beside the latter, at its end by the channel, where it is
-# nearest to the pin registers at the channel's far end.
+# beside the macro's inner side. The group goes beside the latter, measured as the floorplan check
+# measures it: to the nearest point of that part.
 foreach inst $macros {
     regsub {[./]u_macro$} [$inst getName] {} wrapper
     set region [$block findRegion [string map {. _} $wrapper]]
@@ -122,9 +123,7 @@ foreach inst $macros {
     if {![llength $side]} { error "the strip of [$inst getName] has no part beside the macro" }
     set y_middle [expr {([lindex $side 1] + [lindex $side 3]) / 2}]
     set code [expr {$y_middle >= $middle_top ? "nc" : ($y_middle >= $middle_bottom ? "mb" : "sc")}]
-    set port_edge [expr {$y_middle - $my1 < $my2 - $y_middle ? [lindex $side 1] : [lindex $side 3]}]
-    lappend boxes [list strip [$inst getName] $code [lindex $side 0] $port_edge [lindex $side 2] $port_edge \
-        [expr {$west ? 1 : -1}]]
+    lappend boxes [list strip [$inst getName] $code {*}$side [expr {$west ? 1 : -1}]]
 }
 set channel [open $eco_out/plan_boxes.tsv w]
 puts $channel "kind\tname\tregion\tx1\ty1\tx2\ty2\tdirection"
@@ -168,25 +167,6 @@ foreach inst [$block getInsts] {
     puts $channel [format "%.3f\t%.3f\t%d\t%s\t%d" $x $y $weight $code $register]
 }
 close $channel
-
-# group count and places
-set group_size [expr {1 + [llength $spare_masters]}]
-set group_count [expr {round($spare_share * $placed_cells / $group_size)}]
-set block_width [expr {$spare_block_sites * $site_width}]
-set block_height [expr {3 * $row_height}]
-puts "placed cells: $placed_cells, groups of $group_size: $group_count"
-set plan [exec python3 scripts/spare_plan.py --boxes $eco_out/plan_boxes.tsv --cells $eco_out/plan_cells.tsv \
-    --groups $group_count --block $block_width $block_height --clearance $spare_clearance --out $eco_out/plan_groups.tsv]
-puts $plan
-set groups {}
-set channel [open $eco_out/plan_groups.tsv r]
-gets $channel
-while {[gets $channel line] >= 0} {
-    lassign [split $line \t] group code kind target x y
-    lappend groups [list $group $code $x $y]
-}
-close $channel
-if {[llength $groups] != $group_count} { error "the plan holds [llength $groups] groups, not $group_count" }
 
 # fill
 # Fill is taken out for the legalizer and put back afterwards wherever no spare landed on it.
@@ -276,44 +256,6 @@ dict for {y row} $rows {
     dict set rows $y [list $x0 $count $orient [lsort -integer -index 0 $spans]]
 }
 
-# spares
-# The site search places the flop first, nearest to the planned place, and the group's other cells,
-# widest first, nearest to the flop.
-set db [ord::get_db]
-set spares {}
-set cells [open $eco_out/sites_cells.tsv w]
-puts $cells "group\tregion\tx\ty\tname\tmaster\twidth\tpad"
-foreach entry $groups {
-    lassign $entry group code x y
-    set prefix ${spare_prefix}_${code}_$group
-    set tie_master [$db findMaster $spare_tie_master]
-    set tie [odb::dbInst_create $block $tie_master ${prefix}_[regsub {^sky130_fd_sc_hd__} $spare_tie_master {}]]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie]
-    if {$tie eq "NULL" || $tie_net eq "NULL"} { error "could not create the tie cell or net of $prefix" }
-    [$tie findITerm LO] connect $tie_net
-    set members [list $tie]
-    foreach master_name $spare_masters {
-        set master [$db findMaster $master_name]
-        if {$master eq "NULL"} { error "no library cell $master_name" }
-        set inst [odb::dbInst_create $block $master ${prefix}_[regsub {^sky130_fd_sc_hd__} $master_name {}]]
-        if {$inst eq "NULL"} { error "could not create a $master_name in $prefix" }
-        foreach term [$inst getITerms] {
-            set mterm [$term getMTerm]
-            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-            $term connect $tie_net
-        }
-        lappend members $inst
-    }
-    foreach inst $members {
-        set width [expr {[[$inst getMaster] getWidth] / $site_dbu}]
-        set pad [expr {[[$inst getMaster] getName] eq $spare_tie_master ? $tie_cell_padding : 0}]
-        puts $cells [format "%s\t%s\t%d\t%d\t%s\t%s\t%d\t%d" $group $code [dbu $x] [dbu $y] [$inst getName] \
-            [[$inst getMaster] getName] $width $pad]
-    }
-    lappend spares [list $group $code $members $tie_net]
-}
-close $cells
-
 # sites
 set channel [open $eco_out/sites_rows.tsv w]
 puts $channel "y\tx0\tsites\torient\tsite_width\theight"
@@ -349,13 +291,79 @@ foreach master_name [concat [list $spare_tie_master] $spare_masters] {
     }
 }
 close $channel
+# fitting places of the flop
+# The flop is the group's widest cell and the hardest to fit: its own met1 must keep clear of the routed
+# met1. The site search lists every place where it fits, and the plan puts each group's flop on one.
 # A later round avoids the places where the route of an earlier one broke a design rule.
 set avoid {}
 if {[info exists ::env(ECO_AVOID)] && $::env(ECO_AVOID) ne ""} { set avoid [list --avoid $::env(ECO_AVOID)] }
-puts [exec python3 scripts/spare_sites.py --rows $eco_out/sites_rows.tsv --taken $eco_out/sites_taken.tsv \
-    --met1 $eco_out/sites_met1.tsv --met2 $eco_out/sites_met2.tsv --pins $eco_out/sites_pins.tsv --cells $eco_out/sites_cells.tsv \
-    --regions $eco_out/plan_boxes.tsv \
-    --reach [dbu $spare_search_reach] --strict-reach [dbu $spare_strict_reach] {*}$avoid --out $eco_out/sites_placed.tsv]
+set anchor {}
+foreach master_name $spare_masters {
+    set width [expr {[[$db findMaster $master_name] getWidth] / $site_dbu}]
+    if {![llength $anchor] || $width > [lindex $anchor 1]} { set anchor [list $master_name $width] }
+}
+set site_files [list --rows $eco_out/sites_rows.tsv --taken $eco_out/sites_taken.tsv --met1 $eco_out/sites_met1.tsv \
+    --met2 $eco_out/sites_met2.tsv --pins $eco_out/sites_pins.tsv {*}$avoid]
+puts [exec python3 scripts/spare_sites.py {*}$site_files --anchor {*}$anchor 0 --places-out $eco_out/plan_places.tsv]
+
+# group count and places
+set group_size [expr {1 + [llength $spare_masters]}]
+set group_count [expr {round($spare_share * $placed_cells / $group_size)}]
+puts "placed cells: $placed_cells, groups of $group_size: $group_count"
+set plan [exec python3 scripts/spare_plan.py --boxes $eco_out/plan_boxes.tsv --cells $eco_out/plan_cells.tsv \
+    --places $eco_out/plan_places.tsv --groups $group_count --separation $spare_separation --goal $spare_plan_goal \
+    --out $eco_out/plan_groups.tsv]
+puts $plan
+set groups {}
+set channel [open $eco_out/plan_groups.tsv r]
+gets $channel
+while {[gets $channel line] >= 0} {
+    lassign [split $line \t] group code kind target x y
+    lappend groups [list $group $code $x $y]
+}
+close $channel
+if {[llength $groups] != $group_count} { error "the plan holds [llength $groups] groups, not $group_count" }
+
+# spares
+# The site search places the flop first, nearest to the planned place, and the group's other cells,
+# widest first, nearest to the flop.
+set spares {}
+set cells [open $eco_out/sites_cells.tsv w]
+puts $cells "group\tregion\tx\ty\tname\tmaster\twidth\tpad"
+foreach entry $groups {
+    lassign $entry group code x y
+    set prefix ${spare_prefix}_${code}_$group
+    set tie_master [$db findMaster $spare_tie_master]
+    set tie [odb::dbInst_create $block $tie_master ${prefix}_[regsub {^sky130_fd_sc_hd__} $spare_tie_master {}]]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    if {$tie eq "NULL" || $tie_net eq "NULL"} { error "could not create the tie cell or net of $prefix" }
+    [$tie findITerm LO] connect $tie_net
+    set members [list $tie]
+    foreach master_name $spare_masters {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { error "no library cell $master_name" }
+        set inst [odb::dbInst_create $block $master ${prefix}_[regsub {^sky130_fd_sc_hd__} $master_name {}]]
+        if {$inst eq "NULL"} { error "could not create a $master_name in $prefix" }
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+            $term connect $tie_net
+        }
+        lappend members $inst
+    }
+    foreach inst $members {
+        set width [expr {[[$inst getMaster] getWidth] / $site_dbu}]
+        set pad [expr {[[$inst getMaster] getName] eq $spare_tie_master ? $tie_cell_padding : 0}]
+        puts $cells [format "%s\t%s\t%d\t%d\t%s\t%s\t%d\t%d" $group $code [dbu $x] [dbu $y] [$inst getName] \
+            [[$inst getMaster] getName] $width $pad]
+    }
+    lappend spares [list $group $code $members $tie_net]
+}
+close $cells
+
+puts [exec python3 scripts/spare_sites.py {*}$site_files --places $eco_out/plan_places.tsv \
+    --cells $eco_out/sites_cells.tsv --regions $eco_out/plan_boxes.tsv \
+    --reach [dbu $spare_search_reach] --strict-reach [dbu $spare_strict_reach] --out $eco_out/sites_placed.tsv]
 set channel [open $eco_out/sites_placed.tsv r]
 gets $channel
 while {[gets $channel line] >= 0} {
