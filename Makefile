@@ -211,8 +211,10 @@ power-sources-check: build/pdn/sbas_uplink.def
 PICTURE_DEF ?= build/place/sbas_uplink_placed.def
 PICTURE_PNG ?= doc/images/placed.png
 
+PICTURE_SPARES ?=
+
 picture: $(PICTURE_DEF)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) klayout -zz -r scripts/layout_picture.py
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_SPARES=$(PICTURE_SPARES) klayout -zz -r scripts/layout_picture.py
 
 # reference model self-test
 # Hand-worked cases for the bit-exact model that the testbench compares against, run in Verilator. A
@@ -308,8 +310,8 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each revision gets its own folder. make handoff writes the views of release 1.2, handoff-r1p3 those of
-# release 1.3 with the spare table, handoff-r1p1 those of release 1.1 and handoff-r1p0 those of release
+# Each revision gets its own folder. make handoff writes the views of release 1.3 with the spare table,
+# handoff-r1p2 those of release 1.2, handoff-r1p1 those of release 1.1 and handoff-r1p0 those of release
 # 1.0. Each corner's timing view and extraction come from a session of their own, and each mode's SDC is
 # written out flat with the clocks propagated. The Liberty views are written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
@@ -332,9 +334,9 @@ HANDOFF_SDC_r1p3-base := constraints
 HANDOFF_FOLDER_r1p3-eco85 := build/r1p3/eco85/change
 HANDOFF_SDC_r1p3-eco85 := constraints/eco85
 
-.PHONY: handoff handoff-r1p3 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
-handoff: handoff-r1p2-base handoff-r1p2-eco85
-handoff-r1p3: handoff-r1p3-base handoff-r1p3-eco85
+.PHONY: handoff handoff-r1p2 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: handoff-r1p3-base handoff-r1p3-eco85
+handoff-r1p2: handoff-r1p2-base handoff-r1p2-eco85
 handoff-r1p1: handoff-r1p1-base handoff-r1p1-eco85
 handoff-r1p0: handoff-base handoff-eco85
 
@@ -511,9 +513,10 @@ test-timing-classes:
 	tests/cases/timing_classes_check.sh $(SIGNOFF_OUT) build/tests/timing_classes
 
 # sign-off
-# make signoff builds both revisions of release 1.2 (and with them the 1.0 and 1.1 databases, which must
-# come out as recorded), runs the project's own checks on each final netlist and layout, then the whole
-# sign-off of each 1.2 configuration. signoff-r1p1 and signoff-r1p0 do the same for releases 1.1 and 1.0.
+# make signoff builds both revisions of release 1.3 (and with them the 1.0, 1.1 and 1.2 databases, which
+# must come out as recorded), runs the project's own checks on each final netlist and layout, then the
+# whole sign-off of each 1.3 configuration. signoff-r1p2, signoff-r1p1 and signoff-r1p0 do the same for
+# releases 1.2, 1.1 and 1.0.
 # Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_THREADS := 8
 SIGNOFF_FLAGS ?=
@@ -529,7 +532,7 @@ define own_checks
 	  || { echo "$(1) floorplan check: FAIL"; status=1; };
 endef
 
-.PHONY: signoff signoff-r1p3 signoff-r1p1 signoff-r1p0
+.PHONY: signoff signoff-r1p2 signoff-r1p1 signoff-r1p0
 # The two sign-offs of a release run side by side, each with half the threads, and print their logs in turn.
 SIGNOFF_SIDE_THREADS := 7
 
@@ -547,12 +550,11 @@ define release_signoff
 	exit $$status
 endef
 
-signoff: r1p2
-	$(call release_signoff,r1p2,$(R1P2_SIGNOFF_base),$(R1P2_SIGNOFF_eco85))
-
-# Release 1.3 is not yet signed off: signoff-r1p3 runs its checks and sign-off on their own.
-signoff-r1p3: r1p3
+signoff: r1p3
 	$(call release_signoff,r1p3,$(R1P3_SIGNOFF_base),$(R1P3_SIGNOFF_eco85))
+
+signoff-r1p2: r1p2
+	$(call release_signoff,r1p2,$(R1P2_SIGNOFF_base),$(R1P2_SIGNOFF_eco85))
 
 signoff-r1p1: r1p1
 	$(call release_signoff,r1p1,$(R1P1_SIGNOFF_base),$(R1P1_SIGNOFF_eco85))

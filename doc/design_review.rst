@@ -411,5 +411,8 @@ repository. Its text already carries the fixes of these three findings.
        from the nearest legal row.
      - A second rule, with its own bound, covers the channel and strip
        registers, and a group stands at the inner mouth of each channel
-       and beside each SRAM's port-0 strip.
-     - the floorplan and spare check on both 1.3 layouts (run 32)
+       and beside each SRAM's port-0 strip, on the fitting place of its
+       flop nearest to it.
+     - the floorplan and spare check on both 1.3 layouts (run 33; run
+       32 missed the first mouth bound, which assumed a flop place at
+       the mouth and was derived again from the fitting places)

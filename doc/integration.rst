@@ -29,7 +29,7 @@ clock cycle and so depends on the revision.
      - ``core_clk``
      - ``IDENTIFICATION``
      - Code rates at reset (L1, L5)
-     - Views (``make handoff``)
+     - Views (``make handoff-r1p1``)
      - Constraints
    * - 1.1, 81.84 MHz
      - 12.218 ns
@@ -58,7 +58,7 @@ word included. The views change: 18 cells and 165 (81.84 MHz) or 161
      - ``core_clk``
      - ``IDENTIFICATION``
      - Power on the workload (1.1)
-     - Views (``make handoff``)
+     - Views (``make handoff-r1p2``)
      - Constraints
    * - 1.2, 81.84 MHz
      - 12.218 ns
@@ -73,10 +73,13 @@ word included. The views change: 18 cells and 165 (81.84 MHz) or 161
      - ``build/handoff/r1p2-eco85/``
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
-Release 1.3, not yet signed off, adds spare cells to both 1.2 layouts
-for later metal-only fixes (see Spare cells). Its views, written by
-``make handoff-r1p3``, carry the spare table; ports, registers, timing
-and power are those of 1.2.
+Release 1.3 adds spare cells to both 1.2 layouts for later metal-only
+fixes (see Spare cells). Its views, written by ``make handoff`` into
+``build/handoff/r1p3-base/`` and ``r1p3-eco85/``, carry the spare table
+(``spares.tsv``); ports, registers, constraints and power are those of
+1.2, and setup slack at the slow corner is 6 and 5 ps less (the coupling
+of one tie wire, see the specification's Release 1.3 spare cells,
+Timing before and after).
 
 Release 1.1 (commit ``3f20c8f``) has the same registers and ports; its
 views are written by ``make handoff-r1p1``.

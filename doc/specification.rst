@@ -597,28 +597,33 @@ The groups make about 1% of the placed cells, fill and taps aside:
 north centre, the middle band and the south centre by each region's
 cells (about 13,900, 23,000 and 12,900, so 13, 21 and 12 groups). Ten
 of them are fixed: one at the inner mouth of each channel and one
-beside each SRAM's port-0 strip, at its end by the channel. The rest go
-where the cells are, by a k-means of the cell positions in which the
-registers of the register bank, bridge, epoch timer, loop processor and
-AHB port count three times, so groups are denser there than over the
-correlators. No spare stands in a channel, a fence or a macro's halo.
+beside each SRAM's port-0 strip. The rest go where the cells are, by a
+k-means of the cell positions in which the registers of the register
+bank, bridge, epoch timer, loop processor and AHB port count three
+times, so groups are denser there than over the correlators. No spare
+stands in a channel, a fence or a macro's halo.
 
 The layout is routed, and every net of it must keep its wiring, so a
 spare fits only in free sites where its pins can still be reached:
 where the via from each pin to met1 keeps clear of routed met1, and
 preferably met2 too. The flop has met1 of its own, two straps of 8 um
 across the middle of its row, which routed met1 almost always crosses.
-On the 1.2 layouts about 1,350 places of the 81.84 MHz one fit it, and
-none lie in the middle band's east part or beside the message SRAMs'
-strips. Each group's flop therefore takes the fitting place nearest to
-the planned one (up to 226 and 244 um away, in run 32), and the
-group's other cells gather within 35 um of it.
+Standing as its row stands or mirrored left to right, as the 1.2
+layouts' own cells do, it fits at 2,729 places on the 81.84 MHz layout
+and 2,731 on the 85 MHz one, and the groups are planned on them: each
+fixed group takes the fitting place nearest to its mouth or strip, the
+k-means moves each free group to the fitting place nearest to the mean
+of its cells, and a last pass moves single groups to other fitting
+places while that lowers the largest distance from a register of the
+logic regions to its nearest group. Each group's flop stands on its
+planned place, and the group's other cells gather within 31 um of it.
 
 Distance rules
 --------------
 
 Distances are Manhattan, to a group's place, the mean of its cells'
-centres.
+centres. The floorplan check reads the bounds from
+``flow/r1p3/rules.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -627,30 +632,61 @@ centres.
      - Bound (um)
      - Reason
    * - every flop of the logic regions
-     - 260
+     - 300
      - 46 groups over about 1.02 mm2 stand at a pitch of about 150 um,
-       which an even grid would meet everywhere; the weighting thins the
-       groups over the correlators to about 1.75 pitches
+       and the first bound (260 um) allowed 1.75 pitches where the
+       weighting thins the groups over the correlators; but the flop's
+       fitting places leave a hole in the south centre's south-west
+       corner, where the farthest flop of the 85 MHz layout is 291.2 um
+       from the nearest one (244.6 um at 81.84 MHz)
    * - every register in a channel or a strip
      - 740
-     - the channels are blocked: the channel's length (683 um), half
-       its width (30 um) and the mouth group's offset (21 um)
+     - the channels are blocked: the channel's length (683 um) and half
+       its width (30 um), with room for the group's offset from the
+       channel's end
    * - a group from each channel's inner mouth
-     - 100
-     - the group is planned 21 um inside the mouth
+     - 120
+     - the fitting place nearest to the middle of a mouth is at most
+       110.2 um away (the 81.84 MHz layout's upper west mouth)
    * - a group from each SRAM's port-0 strip
-     - 200
-     - the flop's places near the message SRAMs' strips lie 110 to
-       170 um away
+     - 40
+     - each strip's part beside its macro has a fitting place within
+       23 um
    * - every spare from its group's place
      - 40
-     - a group of eleven cells gathered within 35 um of its flop
+     - a group of eleven cells gathered within 31 um of its flop
 
-In run 32 the 81.84 MHz layout misses the mouth rule at the two upper
-channels (113.8 and 106.1 um) and the 85 MHz layout misses it there too
-(134.4 and 107.3 um) and misses the flop rule (294.3 um), because the
-fixed groups' flops found no place nearer. These stay as misses until a
-placement that plans on the flop's fitting places meets them.
+Run 33 met every rule on both layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (bound, um)
+     - 81.84 MHz
+     - 85 MHz
+   * - flops of the logic regions (300)
+     - 242.9
+     - 293.4
+   * - channel and strip registers (740)
+     - 694.2
+     - 712.8
+   * - channel mouths (120)
+     - 111.9
+     - 84.2
+   * - port-0 strips (40)
+     - 22.2
+     - 22.2
+   * - spares from their group's place (40)
+     - 34.2
+     - 34.2
+
+Run 32 planned the groups without the fitting places and let each flop
+take the fitting place nearest to its planned one (up to 244 um away).
+It missed the first mouth bound (100 um) at both upper mouths and, at
+85 MHz, the flop bound of 260 um (294.3 um). Planning on the fitting
+places cannot meet 260 um at 85 MHz, and the nearest place to the
+81.84 MHz upper west mouth is farther than 100 um, so both bounds were
+derived again from the places, as above.
 
 How it is made
 --------------
@@ -709,7 +745,7 @@ Timing before and after
 
 Every 1.2 net keeps its wiring, and the tie nets are constant. At each
 corner, on the parasitics extracted from each layout (ns, 1.2 / 1.3,
-run 32):
+run 33):
 
 .. list-table::
    :header-rows: 1
@@ -718,26 +754,32 @@ run 32):
      - setup WNS
      - hold WNS
    * - 81.84 MHz, slow
-     - +0.527 / +0.526
+     - +0.527 / +0.521
      - +0.361 / +0.361
    * - 81.84 MHz, typical
-     - +4.141 / +4.141
+     - +4.141 / +4.142
      - +0.165 / +0.165
    * - 81.84 MHz, fast
-     - +4.510 / +4.509
+     - +4.510 / +4.510
      - +0.101 / +0.101
    * - 85 MHz, slow
-     - +0.133 / +0.132
+     - +0.133 / +0.128
      - +0.355 / +0.355
    * - 85 MHz, typical
      - +3.936 / +3.936
      - +0.166 / +0.166
    * - 85 MHz, fast
-     - +4.305 / +4.305
+     - +4.305 / +4.304
      - +0.101 / +0.101
 
-TNS is 0 throughout. The 1 ps moves come from the extraction, which
-adds the coupling of the new tie wires to their neighbours.
+TNS is 0 throughout. The moves come from the extraction, which adds the
+coupling of the new tie wires to their neighbours. The largest, 6 and
+5 ps at the slow corner, is on the same worst path in both revisions
+(``u_tracker_l5.dl_i_channel_q`` to ``u_tracker_l5.u_wipeoff.i_sin_q[15]``):
+the tie net of group ``nc_g04``, beside the L1 carrier history SRAM's
+strip, runs next to the carry net ``_22020_`` of that path and adds
+1.2 fF to it (0.0189 to 0.0196 pF), which slows its full adder's carry
+by 3 ps.
 
 Memories
 ========

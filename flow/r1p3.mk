@@ -17,7 +17,7 @@ R1P3_ROUNDS := 1 2 3
 # The tie nets are short and stay below met3, so that met3 to met5 can be held in sign-off.
 R1P3_LAYERS := met1-met2
 
-.PHONY: r1p3 r1p3-starts-check $(R1P3_REVISIONS:%=r1p3-%)
+.PHONY: r1p3 r1p3-starts-check $(R1P3_REVISIONS:%=r1p3-%) $(R1P3_REVISIONS:%=r1p3-equivalence-%)
 
 r1p3: $(R1P3_REVISIONS:%=r1p3-%)
 
@@ -75,6 +75,12 @@ build/r1p3/$(1)/change/macros.tsv: build/r1p3/$(1)/change/timing.tsv scripts/mac
 	$$(call r1p2_macro_timing,build/r1p3/$(1)/change,build/r1p3/$(1)/change/sbas_uplink.def,$(R1P1_SDC_$(1))/func.sdc,build/r1p3/$(1)/change)
 
 r1p3-$(1): build/r1p3/$(1)/change/sbas_uplink.gds build/r1p3/$(1)/change/timing.tsv build/r1p3/$(1)/change/macros.tsv
+
+# The flow's equivalence proof of the 1.3 netlist against the revision's 1.2 sources, whose synthesis the
+# 1.2 stage made. The spares are not in the RTL.
+r1p3-equivalence-$(1): build/r1p3/$(1)/change/sbas_uplink.v
+	@$$(MAKE) --no-print-directory equivalence DESIGN_JSON=build/r1p2/$(1)/src/design.json \
+	  SYNTH_OUT=build/r1p2/$(1)/synth EQUIV_OUT=build/r1p3/$(1)/eqcheck EQUIV_NETLIST=$$<
 endef
 $(foreach revision,$(R1P3_REVISIONS),$(eval $(call r1p3_revision,$(revision))))
 

@@ -34,9 +34,12 @@ from a clean checkout of ``77a0555`` and passed with ``signoff run
 --release`` at ``c810929``. Rows 27 to 30 are at each revision's own
 period; their hold is at the fast corner, where it is least.
 
-Release 1.3 (runs 31 and 32, ``019-r1p3-spares.rst``) adds spare-cell
-groups to both routed 1.2 databases. It is built but not signed off: the
-project's spare check fails on both layouts.
+Release 1.3 (runs 31 to 33, ``019-r1p3-spares.rst`` and
+``020-release13.rst``) adds spare-cell groups to both routed 1.2
+databases. Run 32 missed the spare rules' first bounds; run 33 planned
+the groups on the places where their flop fits, met the rules as the
+specification derives them again, and passed every own check and every
+sign-off check but ``record``.
 
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
@@ -389,3 +392,13 @@ run 16's database.
      - 0 around the spares
      - 611,392.62 and 612,080.78
      - `019-r1p3-spares.rst <019-r1p3-spares.rst>`_
+   * - 33
+     - both 1.3 stages with groups planned on the flop's fitting places,
+       own checks (all pass), sign-off of both without ``--record``
+     - +0.521 and +0.128
+     - 0
+     - +0.100 and +0.101 (fast corner)
+     -
+     - 0 around the spares
+     - 611,392.62 and 612,080.78
+     - `020-release13.rst <020-release13.rst>`_

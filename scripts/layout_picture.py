@@ -44,5 +44,35 @@ while not layer.at_end():
         properties.dither_pattern = 0
     view.set_layer_properties(layer, properties)
     layer.next()
+
+# Spare groups, from a spare table (name, master, group, region, x, y in um): a red square of 24 um at each
+# group's place, the mean of its cells' origins.
+spares = os.environ.get("PICTURE_SPARES", "")
+if spares:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    places = {}
+    with open(spares) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != ["name", "master", "group", "region", "x", "y"]:
+            raise SystemExit(f"{spares} is not a spare table")
+        for line in handle:
+            name, master, group, region, x, y = line.rstrip("\n").split("\t")
+            places.setdefault((region, group), []).append((float(x), float(y)))
+    if not places:
+        raise SystemExit(f"{spares} lists no spares")
+    marks = layout.layer(pya.LayerInfo(1000, 0, "spare groups"))
+    for cells in places.values():
+        x = sum(point[0] for point in cells) / len(cells)
+        y = sum(point[1] for point in cells) / len(cells)
+        top.shapes(marks).insert(pya.DBox(x - 12, y - 12, x + 12, y + 12))
+    properties = pya.LayerPropertiesNode()
+    properties.source = "1000/0@1"
+    properties.fill_color = 0xd02020
+    properties.frame_color = 0xd02020
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
+    print(f"spare groups marked: {len(places)}")
+
 view.zoom_fit()
 view.save_image(os.environ["PICTURE_PNG"], 1000, 780)
