@@ -186,7 +186,10 @@ group holds a tie cell (``conb_1``), ``inv_2``, ``inv_8``, ``buf_2``,
 and a scan flop with asynchronous reset (``sdfrtp_1``). The tie cell's
 ``LO`` holds every spare input low, so each spare flop is held in reset
 with its clock low, and every spare output is open. The spare flops are
-in no scan chain.
+in no scan chain. ``doc/images/routed_r1p3.png`` marks the groups on the
+81.84 MHz layout (run 33). Those of the 85 MHz layout are planned the
+same way: 26 of its groups stand within 5 um of one of the 81.84 MHz
+layout's, and none farther than 136 um.
 
 ``spares.tsv`` beside each layout and in its hand-off folder lists every
 spare with its master, group, region and origin (um). A metal-only fix

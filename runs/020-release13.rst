@@ -129,3 +129,72 @@ picture PICTURE_ROUTED=1 PICTURE_DEF=build/r1p3/base/change/sbas_uplink.def
 PICTURE_SPARES=build/r1p3/base/change/spares.tsv
 PICTURE_PNG=doc/images/routed_r1p3.png``. It shows the hole in the
 south centre's south-west corner.
+
+After run 33 the session's build also ran the flow's equivalence proof
+of both 1.3 netlists against their 1.2 sources (``make
+r1p3-equivalence-base`` and ``r1p3-equivalence-eco85``, each ``Verdict:
+EQUIVALENT (exit 0)`` with ``scan_en`` held at 0) and wrote both 1.3
+revisions' hand-off views with the spare table (``make handoff``, each
+corner and mode in a session of its own; ``spares.tsv`` of 507 lines in
+``build/handoff/r1p3-base`` and ``r1p3-eco85``).
+
+Run 34: the record run
+======================
+
+A clean clone of ``9bd18b1`` with an empty ``build/`` ran ``make signoff
+SIGNOFF_FLAGS=--record`` on 15 cores, under an empty environment but for
+the tool paths and a scratch ``HOME``; a local ``.ci/run`` on another
+clean clone of ``9bd18b1`` with an empty ``HOME`` ran beside it for its
+first 38 minutes and passed (``function checks: exit 0, layout checks:
+exit 0``, 2,266 s). In order, the record run:
+
+- rebuilt both 1.0 databases, both 1.1 databases and both 1.2 databases
+  and checked each against its recorded hashes::
+
+    build/final/sbas_uplink.def: OK
+    build/eco85/round1/sbas_uplink.def: OK
+    build/r1p1/base/change/sbas_uplink.def: OK
+    build/r1p1/eco85/change/sbas_uplink.def: OK
+    build/r1p2/base/change/sbas_uplink.def: OK
+    build/r1p2/eco85/change/sbas_uplink.def: OK
+
+- ran both 1.3 stages (``r1p3 base: 590 s, exit 0``, ``r1p3 eco85:
+  679 s, exit 0``), each clean in its second round with ``NETS FROZEN
+  PASS``. Both final DEFs are byte-identical to run 33's (sha256
+  ``8383968a...`` and ``605c84be...``), so run 33's stage figures stand
+  for them; ``eco/r1p3_finals.sha256`` records the full hashes as the
+  starts of a later metal-only change;
+- ran the project's own checks on both 1.3 netlists and layouts, all of
+  which passed::
+
+    scan shift check passed: 32 chains, 11178 flops, 46 tied spare flops outside the chains   (both)
+    MACRO CLOCK SHIFT PASS: 6 macros, 0 edges in 718 shift cycles, clock back on the first selected cycle   (both)
+    RESET XCHECK PASS; clock report (fast): 0 failures; ECO FROZEN CHECK PASS   (both)
+    floorplan check: 0 failures   (both)
+    spare summary: ... rule 1 worst 242.9 um ..., rule 2 worst 694.2 um ..., mouths worst 111.9 um,
+                   strips worst 22.2 um, spread worst 34.2 um   (81.84 MHz)
+    spare summary: ... rule 1 worst 293.4 um ..., rule 2 worst 712.8 um ..., mouths worst 84.2 um,
+                   strips worst 22.2 um, spread worst 34.2 um   (85 MHz)
+
+- and signed off both 1.3 configurations side by side, 7 threads each::
+
+    SIGNOFF PASS sbas_uplink_r1p3: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS sbas_uplink_eco85_r1p3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The run took 8,838 s and exited 0. ``--record`` wrote 19 figures of each
+configuration to ``runs/signoff.csv``, which the next commit adds
+unchanged. Excerpts of the figures lines::
+
+  sbas_uplink_r1p3:       cell_area_um2=6.1139e+05 power_mw=52.412 setup_slack_ns=0.52106 hold_slack_ns=0.10005 eco_cell_changes=506
+  sbas_uplink_eco85_r1p3: cell_area_um2=6.1208e+05 power_mw=53.684 setup_slack_ns=0.12755 hold_slack_ns=0.10122
+                          eco_cell_changes=506 eco85_cumulative_cell_changes=1103
+
+and of the items (81.84 MHz; the 85 MHz revision's differ as the README
+gives)::
+
+  frozen   clock_tree : 0 changes     (frozen.except names the 46 spare flops)
+  routing  opens : 0 of 52407 signal nets open
+  ir       drop/vccd1 : 0.23317 % (at most 3)
+  clocks   port_skew/func/ss_100C_1v60/hclk : 0.46538 ns (at most 0.6)
+  mutants  all : 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+  mutants  control : 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)

@@ -402,3 +402,14 @@ run 16's database.
      - 0 around the spares
      - 611,392.62 and 612,080.78
      - `020-release13.rst <020-release13.rst>`_
+   * - 34
+     - release 1.3: ``make signoff --record`` from a clean clone of
+       ``9bd18b1`` (1.0 to 1.2 rebuilt as recorded, both 1.3 stages
+       identical to run 33's, own checks, both PASS)
+     - +0.521 and +0.128
+     - 0
+     - +0.100 and +0.101 (fast corner)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `020-release13.rst <020-release13.rst>`_

@@ -74,6 +74,26 @@ sbas_uplink_eco85_r1p2,synth_cells,40735
 sbas_uplink_eco85_r1p2,timed_endpoints,104777
 sbas_uplink_eco85_r1p2,uplink_latency_mismatch_cycles,0
 sbas_uplink_eco85_r1p2,wire_length_um,2.74717e+06
+sbas_uplink_eco85_r1p3,bench_loop_cycles,523
+sbas_uplink_eco85_r1p3,bench_uplink_latency_l1_cycles,11
+sbas_uplink_eco85_r1p3,bench_uplink_latency_l5_cycles,11
+sbas_uplink_eco85_r1p3,bench_uplink_samples_per_cycle,1
+sbas_uplink_eco85_r1p3,cell_area_um2,612081
+sbas_uplink_eco85_r1p3,core_area_um2,2.60054e+06
+sbas_uplink_eco85_r1p3,die_area_um2,2.65797e+06
+sbas_uplink_eco85_r1p3,eco85_cumulative_cell_changes,1103
+sbas_uplink_eco85_r1p3,eco_cell_changes,506
+sbas_uplink_eco85_r1p3,excepted_endpoints,17852
+sbas_uplink_eco85_r1p3,exceptions,13
+sbas_uplink_eco85_r1p3,hold_slack_ns,0.101218
+sbas_uplink_eco85_r1p3,max_delays_ns,10
+sbas_uplink_eco85_r1p3,period_ns,11.764
+sbas_uplink_eco85_r1p3,power_mw,53.6839
+sbas_uplink_eco85_r1p3,setup_slack_ns,0.127553
+sbas_uplink_eco85_r1p3,synth_cells,40735
+sbas_uplink_eco85_r1p3,timed_endpoints,104777
+sbas_uplink_eco85_r1p3,uplink_latency_mismatch_cycles,0
+sbas_uplink_eco85_r1p3,wire_length_um,2.7505e+06
 sbas_uplink_r1p1,bench_loop_cycles,523
 sbas_uplink_r1p1,bench_uplink_latency_l1_cycles,11
 sbas_uplink_r1p1,bench_uplink_latency_l5_cycles,11
@@ -112,3 +132,22 @@ sbas_uplink_r1p2,synth_cells,40626
 sbas_uplink_r1p2,timed_endpoints,104777
 sbas_uplink_r1p2,uplink_latency_mismatch_cycles,0
 sbas_uplink_r1p2,wire_length_um,2.73986e+06
+sbas_uplink_r1p3,bench_loop_cycles,523
+sbas_uplink_r1p3,bench_uplink_latency_l1_cycles,11
+sbas_uplink_r1p3,bench_uplink_latency_l5_cycles,11
+sbas_uplink_r1p3,bench_uplink_samples_per_cycle,1
+sbas_uplink_r1p3,cell_area_um2,611393
+sbas_uplink_r1p3,core_area_um2,2.60054e+06
+sbas_uplink_r1p3,die_area_um2,2.65797e+06
+sbas_uplink_r1p3,eco_cell_changes,506
+sbas_uplink_r1p3,excepted_endpoints,17852
+sbas_uplink_r1p3,exceptions,13
+sbas_uplink_r1p3,hold_slack_ns,0.10005
+sbas_uplink_r1p3,max_delays_ns,10
+sbas_uplink_r1p3,period_ns,12.218
+sbas_uplink_r1p3,power_mw,52.4125
+sbas_uplink_r1p3,setup_slack_ns,0.521063
+sbas_uplink_r1p3,synth_cells,40626
+sbas_uplink_r1p3,timed_endpoints,104777
+sbas_uplink_r1p3,uplink_latency_mismatch_cycles,0
+sbas_uplink_r1p3,wire_length_um,2.74314e+06
