@@ -198,3 +198,18 @@ gives)::
   clocks   port_skew/func/ss_100C_1v60/hclk : 0.46538 ns (at most 0.6)
   mutants  all : 93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
   mutants  control : 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+
+Run 35: ``--release``
+=====================
+
+The clean clone of run 34, checked out at ``c479755`` (which adds only
+run 34's recorded figures and documents), ran ``signoff run
+signoff/sbas_uplink_r1p3.toml --release -j 7`` and the same for
+``signoff/sbas_uplink_eco85_r1p3.toml`` side by side on run 34's build,
+under the same empty environment. The release bars leave nothing open
+and compare the figures with ``runs/signoff.csv``::
+
+  SIGNOFF PASS sbas_uplink_r1p3: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sbas_uplink_eco85_r1p3: 31 passed; not applicable: rebuilt, levels, faults
+
+The runs took 3,337 s and exited 0.

@@ -34,9 +34,12 @@ from a clean checkout of ``77a0555`` and passed with ``signoff run
 --release`` at ``c810929``. Rows 27 to 30 are at each revision's own
 period; their hold is at the fast corner, where it is least.
 
-Release 1.3 (runs 31 to 33, ``019-r1p3-spares.rst`` and
-``020-release13.rst``) adds spare-cell groups to both routed 1.2
-databases. Run 32 missed the spare rules' first bounds; run 33 planned
+Release 1.3 is commit ``c479755`` (runs 34 and 35,
+``020-release13.rst``), recorded by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout of ``9bd18b1`` and passed
+with ``signoff run --release`` at ``c479755``. It adds spare-cell groups
+to both routed 1.2 databases (runs 31 to 33, ``019-r1p3-spares.rst`` and
+``020-release13.rst``). Run 32 missed the spare rules' first bounds; run 33 planned
 the groups on the places where their flop fits, met the rules as the
 specification derives them again, and passed every own check and every
 sign-off check but ``record``.
@@ -409,6 +412,15 @@ run 16's database.
      - +0.521 and +0.128
      - 0
      - +0.100 and +0.101 (fast corner)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `020-release13.rst <020-release13.rst>`_
+   * - 35
+     - release 1.3: ``signoff run --release`` of both on run 34's build
+     - the same as run 34
+     - 0
+     - the same as run 34
      -
      - 0
      - 611,392.62 and 612,080.78
