@@ -125,8 +125,10 @@ foreach port [get_ports scan_out*] {
 }
 
 # clock domain crossings
-# Requests and acknowledges cross as levels through two-flop synchronizers, and the shadow, pending and
-# holding registers that they qualify stay still while the other side reads them.
+# Requests and acknowledges cross as levels through two-flop synchronizers, and the shadow and pending
+# registers that they qualify stay still while the other side reads them. The core's read holding register
+# stays still from its load until the core takes the next access, and no reset clears it, so a core reset
+# after the acknowledge leaves the word that the bus loads.
 set bus_registers [all_registers -clock hclk]
 set core_registers [all_registers -clock core_clk]
 # Paths from hclk registers into core_clk registers are crossings, bounded to 10 ns (under one core period).
