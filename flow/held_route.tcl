@@ -120,6 +120,14 @@ puts "held nets: [llength $held] with $shapes shapes, [llength $obstructions] of
 set_routing_layers -signal $::env(HELD_LAYERS)
 global_route -verbose -allow_congestion
 detailed_route -output_drc $held_out/drc.rpt -verbose 1
+
+# antenna bridges
+# A long new wire into a small gate can break the antenna rule, and a metal-only change has no room for a
+# diode, so where asked the router bridges such a wire through a higher layer and routes again.
+if {[info exists ::env(HELD_BRIDGES)] && $::env(HELD_BRIDGES)} {
+    repair_antennas -jumper_only
+    detailed_route -output_drc $held_out/drc.rpt -verbose 1
+}
 set drc_count [eco_drc_count $held_out/drc.rpt]
 set unrouted {}
 dict for {name net} $route_nets {

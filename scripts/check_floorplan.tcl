@@ -18,6 +18,23 @@ if {[info exists ::env(CHECK_SPARES)] && $::env(CHECK_SPARES) ne ""} {
     }
 }
 
+# Spares that a metal-only change has put to use, from its table of used spares: their inputs may stay
+# on the tie net and a used tie cell's HI may drive a net.
+set used_spares {}
+if {[info exists ::env(CHECK_USED)] && $::env(CHECK_USED) ne ""} {
+    if {![file isfile $::env(CHECK_USED)]} {
+        puts "FAIL: CHECK_USED names no file"
+        exit 1
+    }
+    set channel [open $::env(CHECK_USED) r]
+    if {[gets $channel] ne "name\tmaster\tuse\tdistance_um"} {
+        puts "FAIL: $::env(CHECK_USED) does not start with the columns name, master, use, distance_um"
+        exit 1
+    }
+    while {[gets $channel line] >= 0} { lappend used_spares [lindex [split $line \t] 0] }
+    close $channel
+}
+
 read_lef $tech_lef
 read_lef $cell_lef
 foreach lef $macro_lefs { read_lef $lef }
@@ -590,7 +607,7 @@ foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}_* [$inst getName]]} { dict set spare_cells [$inst getName] $inst }
 }
 set absent {}
-set unlisted [lmap name [dict keys $spare_cells] {expr {[dict exists $spare_rows $name] ? [continue] : $name}}]
+set unlisted [lmap name [dict keys $spare_cells] {expr {[dict exists $spare_rows $name] || $name in $used_spares ? [continue] : $name}}]
 set other_master {}
 set other_origin {}
 set misnamed {}
@@ -615,7 +632,13 @@ result [expr {[llength [concat $absent $unlisted $other_master $other_origin $mi
 set mix [lsort [concat $spare_tie_master $spare_masters]]
 set odd_groups {}
 dict for {key names} $spare_groups {
-    if {[lsort [lmap name $names {lindex [dict get $spare_rows $name] 0}]] ne $mix} { lappend odd_groups $key }
+    set masters [lmap name $names {lindex [dict get $spare_rows $name] 0}]
+    foreach name $used_spares {
+        if {[string match ${key}_* $name] && ![dict exists $spare_rows $name] && [dict exists $spare_cells $name]} {
+            lappend masters [[[dict get $spare_cells $name] getMaster] getName]
+        }
+    }
+    if {[lsort $masters] ne $mix} { lappend odd_groups $key }
 }
 result [expr {[llength $odd_groups] == 0}] [format "spare groups holding one tie cell and the %d spares: %d of %d%s" \
     [llength $spare_masters] [expr {[dict size $spare_groups] - [llength $odd_groups]}] [dict size $spare_groups] \
@@ -801,7 +824,7 @@ dict for {key names} $spare_groups {
     } else {
         if {$net ne "NULL" && [[$tie findITerm LO] getNet] ne $net} { lappend problems "[$tie getName] LO is off ${key}_tie" }
         set high [[$tie findITerm HI] getNet]
-        if {$high ne "NULL"} { lappend problems "[$tie getName] HI drives [$high getName]" }
+        if {$high ne "NULL" && [$tie getName] ni $used_spares} { lappend problems "[$tie getName] HI drives [$high getName]" }
     }
     foreach inst $members {
         foreach iterm [$inst getITerms] {
@@ -818,6 +841,7 @@ dict for {key names} $spare_groups {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {($inst eq $tie && [[$iterm getMTerm] getName] eq "LO") || ($inst in $members && [$iterm isInputSignal])} continue
+            if {[$inst getName] in $used_spares && [$iterm isInputSignal]} continue
             lappend problems "${key}_tie also reaches [$inst getName] [[$iterm getMTerm] getName]"
         }
     }

@@ -2,6 +2,7 @@
 """Splices routed nets from one DEF into another, and compares two DEFs' nets."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -41,13 +42,20 @@ def read_def(path):
     return lines[:starts[0]], entries, lines[ends[0] + 1:]
 
 
-def read_names(path):
+def read_names(path, empty=False):
     if not Path(path).is_file():
         fail(f"no net list {path}")
     names = Path(path).read_text().split()
-    if not names:
+    if not names and not empty:
         fail(f"{path} names no nets")
     return names
+
+
+# The pins of an entry, which come ahead of its first property or its end.
+def pins(entry):
+    text = "".join(entry)
+    ends = [index for index in (text.find(" + "), text.find(";")) if index >= 0]
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text[:min(ends)] if ends else text)
 
 
 def splice(arguments):
@@ -58,7 +66,7 @@ def splice(arguments):
             fail(f"net {name} is missing from {arguments.into if name not in entries else arguments.source}")
         if not any("ROUTED" in line for line in routed[name]):
             fail(f"net {name} has no wiring in {arguments.source}")
-        if routed[name][0] != entries[name][0]:
+        if pins(routed[name]) != pins(entries[name]):
             fail(f"net {name} has other pins in {arguments.source}")
         entries[name] = routed[name]
     text = "".join(head) + f"NETS {len(entries)} ;\n"
@@ -76,15 +84,21 @@ def section(lines, name):
     return text[start:end]
 
 
-# Every net of the start must keep its entry, pins and wiring, line for line; the new nets must be
-# exactly those listed. The supply nets are compared whole.
+# Every net of the start must keep its entry, pins and wiring, line for line, except those listed as
+# changed or removed; the new nets must be exactly those listed. The supply nets are compared whole.
 def compare(arguments):
     start_head, start, start_tail = read_def(arguments.start)
     final_head, final, final_tail = read_def(arguments.final)
     new = set(read_names(arguments.new))
-    differ = [name for name in start if final.get(name) != start[name]]
-    added = set(final) - set(start)
+    changed = set(read_names(arguments.changed, True)) if arguments.changed else set()
+    removed = set(read_names(arguments.removed, True)) if arguments.removed else set()
     problems = []
+    for name in sorted((changed | removed) - set(start)):
+        problems.append(f"net {name} is listed as changed or removed but is no net of the start")
+    for name in sorted(removed & set(final)):
+        problems.append(f"net {name} is listed as removed but is still there")
+    differ = [name for name in start if name not in changed | removed and final.get(name) != start[name]]
+    added = set(final) - set(start)
     if differ:
         problems.append(f"{len(differ)} nets of the start differ or are gone: {' '.join(differ[:10])}")
     if added != new:
@@ -95,12 +109,15 @@ def compare(arguments):
     report = Path(arguments.report) if arguments.report else None
     if report:
         report.write_text(f"start nets\t{len(start)}\nfinal nets\t{len(final)}\nnets differing\t{len(differ)}\n"
-                          f"new nets\t{len(added)}\n" + "".join(f"differs\t{name}\n" for name in differ))
+                          f"new nets\t{len(added)}\nchanged nets\t{len(changed)}\nremoved nets\t{len(removed)}\n"
+                          + "".join(f"differs\t{name}\n" for name in differ))
     if problems:
         for problem in problems:
             print(f"NETS FROZEN FAIL: {problem}")
         sys.exit(1)
-    print(f"NETS FROZEN PASS: {len(start)} nets of the start unchanged, supply nets unchanged, {len(added)} new nets")
+    kept = len(start) - len(changed) - len(removed)
+    print(f"NETS FROZEN PASS: {kept} nets of the start unchanged, {len(changed)} changed and {len(removed)} removed "
+          f"as listed, supply nets unchanged, {len(added)} new nets")
 
 
 def main():
@@ -118,6 +135,8 @@ def main():
     check.add_argument("--start", required=True)
     check.add_argument("--final", required=True)
     check.add_argument("--new", required=True, help="the nets that the change adds")
+    check.add_argument("--changed", help="nets of the start whose pins the change moved")
+    check.add_argument("--removed", help="nets of the start that the change removed")
     check.add_argument("--report")
     check.set_defaults(action=compare)
 

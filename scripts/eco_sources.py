@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Builds the patched source copy of one release 1.1 revision.
+"""Builds the patched source copy of one revision of a later release.
 
 Copies rtl/, model/, tb/ and design.json into a folder, applies the change order's patches in the
 order given, and writes the copy's design.json with its paths moved into the folder and, where asked,
-the core clock's period changed. The 1.0 sources stay as they are.
+the core clock's period changed and bench runs added or left out. The 1.0 sources stay as they are.
 
     eco_sources.py --out build/r1p1/eco85/src --period core_clk=11.764 \
         eco/identification/*.patch eco/rates85/*.patch
@@ -48,6 +48,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", required=True, help="the copy's folder, emptied first")
     parser.add_argument("--period", action="append", default=[], help="CLOCK=NS for the copy's design.json")
+    parser.add_argument("--run", action="append", default=[], help="a bench run that the copy's design.json adds")
+    parser.add_argument("--drop-run", action="append", default=[],
+                        help="a bench run that the copy's design.json leaves out, whose test another run now holds")
     parser.add_argument("patches", nargs="*", type=Path)
     args = parser.parse_args()
 
@@ -73,6 +76,14 @@ def main():
             clock["period_ns"] = clock["target_ns"] = float(periods.pop(clock["port"]))
     if periods:
         fail(f"no clock named {', '.join(periods)} in design.json")
+    for run in args.drop_run:
+        if f"+test={run}" not in design["bench"]["plusargs"]:
+            fail(f"design.json has no run {run} to leave out")
+        design["bench"]["plusargs"].remove(f"+test={run}")
+    for run in args.run:
+        if f"+test={run}" in design["bench"]["plusargs"]:
+            fail(f"design.json has the run {run} already")
+        design["bench"]["plusargs"].append(f"+test={run}")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     print(f"eco_sources: {out} from {len(args.patches)} patches")
 
