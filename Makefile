@@ -79,12 +79,14 @@ build/place/sbas_uplink_placed.v: build/place/sbas_uplink_placed.def
 # floorplan and scan targets
 CHECK_DEF ?= build/place/sbas_uplink_placed.def
 CHECK_START_DEF ?= build/taps/sbas_uplink.def
-# A layout with spare cells (release 1.3 on) is checked against its spare table.
+# A layout with spare cells (release 1.3 on) is checked against its spare table, and one whose spares a
+# metal-only change used (release 1.4) against its table of used spares too.
 CHECK_SPARES ?=
+CHECK_USED ?=
 
-check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS) $(CHECK_SPARES)
+check-floorplan: $(CHECK_DEF) $(CHECK_START_DEF) $(MACRO_LIBS) $(CHECK_SPARES) $(CHECK_USED)
 	@mkdir -p build/check_floorplan
-	CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$(CHECK_SPARES) \
+	CHECK_DEF=$(CHECK_DEF) CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$(CHECK_SPARES) CHECK_USED=$(CHECK_USED) \
 	  $(CHECK_RUN) scripts/check_floorplan.tcl 2>&1 | tee build/check_floorplan/report.txt; \
 	  test $${PIPESTATUS[0]} -eq 0
 
@@ -168,7 +170,7 @@ clean-layout:
 # bench runs on the 1.0 design and on both 1.2 copies, and coverage and mutants run on the 85 MHz 1.2 copy,
 # which holds all three patches.
 SIGNOFF_CI_CHECKS ?= lock,design,bench
-SIGNOFF_CI_ECO85_R1P2_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_ECO85_R1P4_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 6
 
 .PHONY: ci ci-function ci-layout signoff-early power-sources-check picture
@@ -182,18 +184,19 @@ ci:
 	echo "function checks: exit $$function_status, layout checks: exit $$layout_status"; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
-ci-function: model-selftest r1p2-sources
+ci-function: model-selftest r1p4-sources
 	@status=0; \
-	for revision in $(R1P2_REVISIONS); do \
-	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p2/$$revision/src \
-	    SELFTEST_OUT=build/r1p2/$$revision/model_selftest || status=1; \
+	for revision in $(R1P4_REVISIONS); do \
+	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p4/$$revision/src \
+	    SELFTEST_OUT=build/r1p4/$$revision/model_selftest || status=1; \
+	  $(MAKE) --no-print-directory r1p4-runs-$$revision || status=1; \
 	done; \
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci \
 	  || status=1; \
-	signoff run signoff/sbas_uplink_r1p2.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
-	  --out build/signoff_ci_r1p2 || status=1; \
-	signoff run signoff/sbas_uplink_eco85_r1p2.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_R1P2_CHECKS) \
-	  --out build/signoff_ci_eco85_r1p2 || status=1; \
+	signoff run signoff/sbas_uplink_r1p4.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	  --out build/signoff_ci_r1p4 || status=1; \
+	signoff run signoff/sbas_uplink_eco85_r1p4.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_R1P4_CHECKS) \
+	  --out build/signoff_ci_eco85_r1p4 || status=1; \
 	exit $$status
 
 ci-layout: place check-floorplan equivalence signoff-early power-sources-check
@@ -310,13 +313,13 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each revision gets its own folder. make handoff writes the views of release 1.3 with the spare table,
-# handoff-r1p2 those of release 1.2, handoff-r1p1 those of release 1.1 and handoff-r1p0 those of release
-# 1.0. Each corner's timing view and extraction come from a session of their own, and each mode's SDC is
+# Each revision gets its own folder. make handoff writes the views of release 1.4 with the spare table,
+# handoff-r1p3 those of release 1.3, handoff-r1p2 those of release 1.2, handoff-r1p1 those of release 1.1
+# and handoff-r1p0 those of release 1.0. Each corner's timing view and extraction come from a session of their own, and each mode's SDC is
 # written out flat with the clocks propagated. The Liberty views are written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
-HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85 r1p3-base r1p3-eco85
+HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85 r1p3-base r1p3-eco85 r1p4-base r1p4-eco85
 HANDOFF_FOLDER_base := build/final
 HANDOFF_SDC_base := constraints
 HANDOFF_FOLDER_eco85 = build/eco85/$(ECO85_LAST)
@@ -333,9 +336,14 @@ HANDOFF_FOLDER_r1p3-base := build/r1p3/base/change
 HANDOFF_SDC_r1p3-base := constraints
 HANDOFF_FOLDER_r1p3-eco85 := build/r1p3/eco85/change
 HANDOFF_SDC_r1p3-eco85 := constraints/eco85
+HANDOFF_FOLDER_r1p4-base := build/r1p4/base/change
+HANDOFF_SDC_r1p4-base := constraints
+HANDOFF_FOLDER_r1p4-eco85 := build/r1p4/eco85/change
+HANDOFF_SDC_r1p4-eco85 := constraints/eco85
 
-.PHONY: handoff handoff-r1p2 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
-handoff: handoff-r1p3-base handoff-r1p3-eco85
+.PHONY: handoff handoff-r1p3 handoff-r1p2 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: handoff-r1p4-base handoff-r1p4-eco85
+handoff-r1p3: handoff-r1p3-base handoff-r1p3-eco85
 handoff-r1p2: handoff-r1p2-base handoff-r1p2-eco85
 handoff-r1p1: handoff-r1p1-base handoff-r1p1-eco85
 handoff-r1p0: handoff-base handoff-eco85
@@ -348,6 +356,8 @@ handoff-r1p2-base: r1p2-base
 handoff-r1p2-eco85: r1p2-eco85
 handoff-r1p3-base: r1p3-base
 handoff-r1p3-eco85: r1p3-eco85
+handoff-r1p4-base: r1p4-base
+handoff-r1p4-eco85: r1p4-eco85
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	@rm -rf build/handoff/$* && mkdir -p build/handoff/$*
@@ -532,7 +542,7 @@ define own_checks
 	  || { echo "$(1) floorplan check: FAIL"; status=1; };
 endef
 
-.PHONY: signoff signoff-r1p2 signoff-r1p1 signoff-r1p0
+.PHONY: signoff signoff-r1p3 signoff-r1p2 signoff-r1p1 signoff-r1p0
 # The two sign-offs of a release run side by side, each with half the threads, and print their logs in turn.
 SIGNOFF_SIDE_THREADS := 7
 
@@ -550,7 +560,10 @@ define release_signoff
 	exit $$status
 endef
 
-signoff: r1p3
+signoff: r1p4
+	$(call release_signoff,r1p4,$(R1P4_SIGNOFF_base),$(R1P4_SIGNOFF_eco85))
+
+signoff-r1p3: r1p3
 	$(call release_signoff,r1p3,$(R1P3_SIGNOFF_base),$(R1P3_SIGNOFF_eco85))
 
 signoff-r1p2: r1p2
@@ -574,3 +587,4 @@ include flow/eco85.mk
 include flow/r1p1.mk
 include flow/r1p2.mk
 include flow/r1p3.mk
+include flow/r1p4.mk
