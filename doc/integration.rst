@@ -145,9 +145,10 @@ east ends (x = 0 and x = 1,858.86 um), which are the only sources used
 in the block's IR-drop analysis. ``signoff/sbas_uplink.power.toml``
 lists every feed point and is written by ``scripts/power_sources.py``
 from the power grid stage. The grid is the same in both revisions. The
-static drop inside the block is held to 3% of the supply (0.25% in the
-base and 0.26% in the ECO revision), so the chip's own grid must keep
-its share of the drop outside that. Each SRAM is taken as 3 mW.
+static drop inside the block is held to 3% of the supply (in release
+1.3, 0.23% in the base and 0.24% in the ECO revision), so the chip's own
+grid must keep its share of the drop outside that. Each SRAM is taken as
+3 mW.
 
 From release 1.2 each SRAM's ``clk0`` toggles only in the cycles that
 access it, through ``u_gate_macro`` in its wrapper, so the macros'

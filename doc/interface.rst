@@ -296,8 +296,11 @@ Each byte is read from the memory before its first bit is sent. A bus
 write to a byte completes in time for that byte's transmission if it
 completes before the first bit of the byte before it begins. A write
 that completes after the byte's own first bit begins is sent at the
-slot's next transmission. Between the two the outcome is free, but a
-byte is always sent whole, old or new.
+slot's next transmission. For byte 0 of the slot that a start takes, a
+write that completes before the start's dump event is in time, and one
+that completes more than 10 cycles after it is sent at the slot's next
+transmission. Between the two the outcome is free, but a byte is always
+sent whole, old or new.
 
 Chips, shaping and rotation
 ---------------------------
@@ -471,6 +474,7 @@ At the first update after a clear, ``SMOOTHED = code_diff``. Afterwards::
   SMOOTHED  = wrap32(predicted + ((code_diff - predicted) >>> SMOOTH_SHIFT))
 
 where the subtraction inside the shift is wrap32 and read as signed.
+At every update, the first after a clear included,
 ``previous_carrier_diff`` is then set to ``carrier_diff``. The steering
 outputs are::
 
@@ -488,10 +492,10 @@ history at address k mod 512 (four memories: L1 code, L1 carrier, L5
 code, L5 carrier), and the entries of address (k - R) mod 512 are read
 for step 7. A stopped modulator writes 0.
 
-The comparison is valid at event k when ``FILL`` >= R + 1, where
-``FILL`` is 0 after a core reset and, at every event, is set to 0 by an
-invalidating event and otherwise advances by one up to 512. An
-invalidating event is a forced dump event, an event where a set with a
+The comparison is valid at event k when ``FILL``, as updated at event k,
+is at least R + 1. ``FILL`` is 0 after a core reset and, at every event,
+is set to 0 by an invalidating event and otherwise advances by one up to
+512. An invalidating event is a forced dump event, an event where a set with a
 different ``ROUND_TRIP`` register value takes effect, or an event where any modulator
 or tracker starts. ``VALID`` in ``CORE_STATUS`` shows the last event's
 comparison. ``ROUND_TRIP`` values 0 and 1 act as 2, and
@@ -523,7 +527,7 @@ access must be a 32-bit word (``hsize`` = 2) at an aligned address.
      - waits until the core acknowledges, then OKAY with the data
    * - an access that needs the core (``APPLY`` write, core register,
        memory) while the bus domain sees the core in reset, or one that
-       is waiting when the core enters reset
+       the core has not acknowledged when it enters reset
      - ERROR
    * - unmapped address, read-only register written, ``hsize`` other
        than 2, unaligned address
@@ -543,7 +547,8 @@ Resets
 
 The core leaves reset two ``core_clk`` edges after ``core_rst_n`` rises:
 if edge r is the first edge that samples ``core_rst_n`` high, core
-registers first change at edge r + 2.
+registers first change at edge r + 2. In test mode the reset
+synchronizer is bypassed, and core registers may change from edge r.
 
 ``core_rst_n`` alone returns every core register to its reset value
 (the active and pending sets to the shadows' reset values, which stop
@@ -552,13 +557,16 @@ handshake's core side. Memory contents are kept, but ``FILL`` = 0 makes
 the history unused until it is refilled. A memory write in flight when
 ``core_rst_n`` falls may or may not take place at its own address, and
 no other entry changes. The core then runs its reset
-defaults until the next apply. The bus domain sees the core reset
-through a synchronizer (``CORE_IN_RESET`` in ``BUS_STATUS``). Shadow
+defaults until the next apply. The bus domain sees the core reset as
+soon as it asserts, however short it is, and its release through a
+synchronizer (``CORE_IN_RESET`` in ``BUS_STATUS``). Shadow
 registers keep their values and their accesses keep working. An access
 that needs the core gets ERROR from the cycle the bus domain sees the
 reset until it sees the release, which is at most 4 ``hclk`` cycles
 after the core leaves reset. An access waiting when the core resets
-completes with ERROR.
+completes with ERROR, unless the core had already acknowledged it. Such
+an access may also complete normally, a read with the word that the core
+acknowledged.
 
 ``hresetn`` alone returns the shadows, ``BUS_STATUS`` and the slave to
 their reset values (``IDENTIFICATION`` is a constant) and drops the bus side of the handshake. It does not
@@ -793,7 +801,9 @@ in the wipeoff pipeline at the event.
      - [0] ``PENDING``, [1] ``VALID``, [2] ``ROUND_TRIP_RANGE``, [3]
        ``EARLY_STROBE``, [4] ``MISSING_STROBE``, [5] ``UNDERRUN_L1``,
        [6] ``UNDERRUN_L5``, [7] ``RUNNING_L1``, [8] ``RUNNING_L5``, [9]
-       ``TRACKING_L1``, [10] ``TRACKING_L5``
+       ``TRACKING_L1``, [10] ``TRACKING_L5``. ``RUNNING_f`` is 1 while
+       the modulator of frequency f runs, and ``TRACKING_f`` while its
+       tracker runs. Both change at the event.
    * - 0x204
      - ``STATUS_CLEAR``
      - W, R reads 0

@@ -110,7 +110,15 @@ inactive, the macro never samples it together with such an address.
 The two domains meet only in the domain bridge. Requests and
 acknowledges are levels of a four-phase handshake through two-flop
 synchronizers, and each reset clears only its own side, so no reset can
-create a request or an acknowledge. ``hresetn`` clears the shadows and
+create a request or an acknowledge. The bus side's copy of the core
+reset is the exception: the core reset clears both stages of its
+synchronizer at once, and they release through two ``hclk`` edges. The
+bus therefore sees a core reset of any width, also in test mode, where
+the tester drives the core reset with no stretch, and it raises no
+request until the idle and acknowledge levels that it sees are the
+core's own again. The core's read holding register has no reset, so a
+read that the core acknowledged just before a core reset completes
+with the acknowledged word. ``hresetn`` clears the shadows and
 the bus-side data at once, so the core may take them in the middle of
 that reset. The core therefore holds what it takes (a copied set in a
 staging register, an access in its request registers) until a
