@@ -215,9 +215,11 @@ PICTURE_DEF ?= build/place/sbas_uplink_placed.def
 PICTURE_PNG ?= doc/images/placed.png
 
 PICTURE_SPARES ?=
+PICTURE_USED ?=
 
 picture: $(PICTURE_DEF)
-	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_SPARES=$(PICTURE_SPARES) klayout -zz -r scripts/layout_picture.py
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_PNG=$(PICTURE_PNG) PICTURE_SPARES=$(PICTURE_SPARES) PICTURE_USED=$(PICTURE_USED) \
+	  klayout -zz -r scripts/layout_picture.py
 
 # reference model self-test
 # Hand-worked cases for the bit-exact model that the testbench compares against, run in Verilator. A

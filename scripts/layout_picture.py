@@ -74,5 +74,34 @@ if spares:
     view.insert_layer(view.end_layers(), properties)
     print(f"spare groups marked: {len(places)}")
 
+    # Spares that a metal-only change used, from its table of used spares (name, master, use, distance):
+    # a yellow square of 14 um on each, at its origin in the spare table.
+    used = os.environ.get("PICTURE_USED", "")
+    if used:
+        origins = {}
+        with open(spares) as handle:
+            handle.readline()
+            for line in handle:
+                name, master, group, region, x, y = line.rstrip("\n").split("\t")
+                origins[name] = (float(x), float(y))
+        with open(used) as handle:
+            if handle.readline().rstrip("\n").split("\t") != ["name", "master", "use", "distance_um"]:
+                raise SystemExit(f"{used} is not a table of used spares")
+            names = [line.split("\t")[0] for line in handle if line.strip()]
+        missing = [name for name in names if name not in origins]
+        if missing or not names:
+            raise SystemExit(f"used spares missing from {spares}: {missing[:5]}" if missing else f"{used} lists none")
+        used_marks = layout.layer(pya.LayerInfo(1001, 0, "used spares"))
+        for name in names:
+            x, y = origins[name]
+            top.shapes(used_marks).insert(pya.DBox(x - 7, y - 7, x + 7, y + 7))
+        properties = pya.LayerPropertiesNode()
+        properties.source = "1001/0@1"
+        properties.fill_color = 0xf0d020
+        properties.frame_color = 0xf0d020
+        properties.dither_pattern = 0
+        view.insert_layer(view.end_layers(), properties)
+        print(f"used spares marked: {len(names)}")
+
 view.zoom_fit()
 view.save_image(os.environ["PICTURE_PNG"], 1000, 780)
