@@ -376,7 +376,8 @@ $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROU
 	  test -s build/handoff/$*/sbas_uplink_$$mode.sdc || exit 1; \
 	done
 	cp $(HANDOFF_FOLDER_$*)/sbas_uplink.def $(HANDOFF_FOLDER_$*)/sbas_uplink.gds $(HANDOFF_FOLDER_$*)/sbas_uplink.v build/handoff/$*/
-	@if [ -f $(HANDOFF_FOLDER_$*)/spares.tsv ]; then cp $(HANDOFF_FOLDER_$*)/spares.tsv build/handoff/$*/; fi
+	@for table in spares.tsv used_spares.tsv; do \
+	  if [ -f $(HANDOFF_FOLDER_$*)/$$table ]; then cp $(HANDOFF_FOLDER_$*)/$$table build/handoff/$*/; fi; done
 	@test -s build/handoff/$*/sbas_uplink.lef
 	@ls build/handoff/$*
 

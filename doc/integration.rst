@@ -74,12 +74,22 @@ word included. The views change: 18 cells and 165 (81.84 MHz) or 161
      - ``constraints/eco85/func.sdc``, ``shift.sdc``, ``capture.sdc``
 
 Release 1.3 adds spare cells to both 1.2 layouts for later metal-only
-fixes (see Spare cells). Its views, written by ``make handoff`` into
-``build/handoff/r1p3-base/`` and ``r1p3-eco85/``, carry the spare table
-(``spares.tsv``); ports, registers, constraints and power are those of
-1.2, and setup slack at the slow corner is 6 and 5 ps less (the coupling
-of one tie wire, see the specification's Release 1.3 spare cells,
-Timing before and after).
+fixes (see Spare cells). Its views are written by ``make handoff-r1p3``
+into ``build/handoff/r1p3-base/`` and ``r1p3-eco85/``; ports,
+registers, constraints and power are those of 1.2.
+
+Release 1.4 mends three faults at the ports of both revisions, as a
+metal-only change on the 1.3 layouts wired from their spares. A message
+byte is read at the take of the first bit of the byte before it, so a
+write that completes before that bit begins is sent. A read that the
+core acknowledged before a core reset completes with the acknowledged
+word or with ERROR. The bus side sees a core reset as soon as it
+asserts, also a reset of a few nanoseconds that a tester drives in test
+mode. Ports, registers, constraints and the revision word are those of
+1.3. The views, written by ``make handoff`` into
+``build/handoff/r1p4-base/`` and ``r1p4-eco85/``, carry the table of the
+spares left (``spares.tsv``) and of those that the change used
+(``used_spares.tsv``).
 
 Release 1.1 (commit ``3f20c8f``) has the same registers and ports; its
 views are written by ``make handoff-r1p1``.
@@ -146,7 +156,7 @@ in the block's IR-drop analysis. ``signoff/sbas_uplink.power.toml``
 lists every feed point and is written by ``scripts/power_sources.py``
 from the power grid stage. The grid is the same in both revisions. The
 static drop inside the block is held to 3% of the supply (in release
-1.3, 0.23% in the base and 0.24% in the ECO revision), so the chip's own
+1.4, 0.23% in the base and 0.24% in the ECO revision), so the chip's own
 grid must keep its share of the drop outside that. Each SRAM is taken as
 3 mW.
 
@@ -192,8 +202,12 @@ in no scan chain. ``doc/images/routed_r1p3.png`` marks the groups on the
 same way: 26 of its groups stand within 5 um of one of the 81.84 MHz
 layout's, and none farther than 136 um.
 
-``spares.tsv`` beside each layout and in its hand-off folder lists every
-spare with its master, group, region and origin (um). A metal-only fix
+Release 1.4 used 14 spares of each layout (two groups' flop, mux,
+NAND, both inverters and AND-OR-invert gate, one NOR and one inverter)
+and the ``HI`` of 8 tie cells, so 492 spares and 44 spare flops are
+left. ``spares.tsv`` beside each layout and in its hand-off folder lists
+every spare left with its master, group, region and origin (um), and
+``used_spares.tsv`` those that the change used. A metal-only fix
 takes the spares it needs from the nearest group, disconnects their
 inputs from the tie net, wires them into the logic on the routing
 layers, and leaves the base layers as they are. Its nets are routed with

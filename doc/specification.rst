@@ -547,8 +547,8 @@ their routed 1.2 databases, so that a later fix (a register bit, an
 inverted strobe, a missing qualifier) can be made by rewiring spares in
 metal alone, with the base layers kept. Nothing changes in function:
 the spares are tied off, their outputs stay open, and the RTL, model,
-bench and 1.1 patches stand. The metal-only change that uses them is a
-later job.
+bench and 1.1 patches stand. Release 1.4 is the metal-only change that
+uses them.
 
 The mix
 -------
@@ -720,8 +720,8 @@ difference. The design rules around each tie net are then checked with
 all the metal around it. A round whose tie wiring breaks a rule (the
 router crossed held met2 beside one group in both revisions) is
 followed by one that avoids the spare nearest to each violation; three
-rounds are allowed. The same procedure serves the later metal-only
-change, with its changed nets in place of the tie nets.
+rounds are allowed. Release 1.4 routes its changed nets in the same
+way.
 
 Budgets
 -------
@@ -788,6 +788,142 @@ the tie net of group ``nc_g04``, beside the L1 carrier history SRAM's
 strip, runs next to the carry net ``_22020_`` of that path and adds
 1.2 fF to it (0.0189 to 0.0196 pF), which slows its full adder's carry
 by 3 ps.
+
+Release 1.4 port fault mends
+============================
+
+Release 1.4 mends three faults at the ports of both shipped revisions,
+as a metal-only change on their routed 1.3 databases. Every new gate and
+register is a 1.3 spare, so every cell keeps its master and place, and
+only wiring on met1 to met4 changes. The RTL, bench and model changes
+are patches of a copy (``eco/port_faults/``), applied after those of
+1.1 and 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (interface)
+     - Mend in the RTL
+     - Cells per revision
+   * - a write that completes before the first bit of the byte before it
+       is in time (Messages and the convolutional encoder)
+     - the message store reads byte j + 1 at the take of the first bit
+       of byte j: the take of a byte's last bit sets
+       ``prefetch_hold_q``, and the next take sets
+       ``prefetch_needed_q``
+     - per band a spare flop, a mux, a NAND and two inverters for the
+       flop's next state, and an AND-OR-invert gate (with a NOR in the
+       L1 band) that turns the set term of ``prefetch_needed_q`` into
+       ``prefetch_hold_q`` and not ``byte_end``
+   * - an access waits for the core's acknowledge, then OKAY with the
+       data; memory contents are kept (AHB-Lite slave, Resets)
+     - the read holding register ``holding_q`` has no reset
+     - the 32 flops' ``RESET_B`` on the ``HI`` of the nearest spare tie
+       cells (7 of them)
+   * - an access waiting when the core resets completes with ERROR
+       (Resets), in every mode
+     - the bus side's copy of the core reset (``u_sync_core_reset``) is
+       cleared by the core reset and takes a constant 1, and
+       ``core_in_reset`` is its complement
+     - both stages' ``RESET_B`` moved from ``hresetn`` to the core reset
+       tree, the first stage's ``D`` on a tie cell's ``HI``, and a spare
+       inverter in front of the copy's 8 loads
+
+The message store's read of the next byte now comes a message bit
+later than in 1.3, so the prefetch has seven bits to return before the
+byte is needed, and one bit ahead of a slot's two-bit last byte. The
+bus side's copy of the core reset asserts at once, so the bus ends a
+waiting access and raises no request from the moment the core reset
+asserts. That assertion is asynchronous to ``hclk``. A state register
+of the AHB port or the bridge whose setup window it falls in may take
+a mix of its two next states at that edge. No timing check covers that
+edge, and the bench does not provoke it.
+
+How it is made
+--------------
+
+Releases 1.0 to 1.3 stay buildable and unchanged. Two builds of the 1.3
+stages agreed byte for byte (runs 33 and 34), and
+``eco/r1p3_finals.sha256`` holds the hashes that the build checks
+before a 1.4 stage starts. One stage per revision (``flow/r1p4/``)
+makes the change by query on the 1.3 layout. It finds each band's
+next-state gate of ``prefetch_needed_q``, which synthesis built as an
+and-or gate in one band and an or-and-invert gate in the other, takes
+the spares of the group nearest to the gate or the flop, and gives each
+new flop the clock, reset and scan-enable branches of its nearest flop
+on the same trees. Each new flop joins the scan chain behind a flop of
+its own clock leaf, so chains 0 and 2 hold 359 flops. The stage stops
+if any cell was added, removed, resized or moved.
+
+The nets whose pins changed (36 of the layout's nets and 22 new ones)
+lose their wiring and are routed on met1 to met4 in a scratch session
+in which every other net is held (``flow/held_route.tcl``), as in 1.3.
+A long new wire into a small gate broke the antenna rule once, and a
+metal-only change has no room for a diode, so the router bridges such a
+wire through a higher layer and routes again. Only the changed nets'
+wiring is spliced into the layout, and the stage compares every other
+net with its start, line for line. A round whose wiring breaks a design
+rule is followed by one that passes over the spare next to the
+violation. In both revisions round 1 shorted the new wire at a tie
+cell's ``HI`` pin to an existing met1 wire beside it, and round 2 took
+another tie cell and was clean.
+
+The L5 band's ``byte_end`` comes from an ``o21ai_0`` that can't drive
+the wire out to the spares within its slew limit, so ``byte_end`` is
+made again beside the new flop from its complement by a spare
+inverter, and the mux selects on the complement of the take, which an
+``inv_2`` drives, with its inputs swapped. The stage's own timing step
+checks the slew and load limits of every net.
+
+Budgets
+-------
+
+No cell is added, removed, resized or moved, so the cell area stays that
+of 1.3 (611,392.63 um2 at 81.84 MHz and 612,080.79 um2 at 85 MHz), and
+the 85 MHz ECOs together stay at 1,103 of 2,015 cells. The spares that
+the change uses leave the spare table, and 44 groups keep their flop.
+The tie cells whose ``HI`` is used still tie their group low, and the
+floorplan check reads the table of used spares beside the spare table.
+
+Timing before and after
+-----------------------
+
+At each corner, on the parasitics extracted from each layout (ns, 1.3 /
+1.4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - setup WNS
+     - hold WNS
+   * - 81.84 MHz, slow
+     - +0.521 / +0.509
+     - +0.361 / +0.361
+   * - 81.84 MHz, typical
+     - +4.142 / +4.141
+     - +0.165 / +0.165
+   * - 81.84 MHz, fast
+     - +4.510 / +4.509
+     - +0.101 / +0.101
+   * - 85 MHz, slow
+     - +0.128 / +0.116
+     - +0.355 / +0.355
+   * - 85 MHz, typical
+     - +3.936 / +3.935
+     - +0.166 / +0.166
+   * - 85 MHz, fast
+     - +4.304 / +4.304
+     - +0.101 / +0.101
+
+TNS is 0 throughout. The worst path is the one of 1.3
+(``u_tracker_l5.dl_i_channel_q[1]`` to
+``u_tracker_l5.u_wipeoff.i_sin_q[15]``), whose launch clock arrives
+14 ps later (3.583 to 3.597 ns at 85 MHz). Its clock leaf and that
+leaf's parent were not routed again, so the difference is the
+extraction of the rerouted wires near the tree; it was not traced to a
+single net. The new paths run between spare cells about 100 um from the
+message store and have several nanoseconds of slack.
 
 Memories
 ========
