@@ -44,6 +44,11 @@ the groups on the places where their flop fits, met the rules as the
 specification derives them again, and passed every own check and every
 sign-off check but ``record``.
 
+Release 1.4 (runs 37 and 38, ``021-release14.rst``) is recorded by
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout brought to
+``def00b6``. It mends three faults at the ports by a metal-only change
+on both routed 1.3 databases, wired from their spare cells (run 36).
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
@@ -425,3 +430,26 @@ run 16's database.
      - 0
      - 611,392.62 and 612,080.78
      - `020-release13.rst <020-release13.rst>`_
+   * - 36
+     - both 1.4 metal-only stages on the session's build (clean in
+       round 2), own checks (all pass), sign-off of both without
+       ``--record``
+     - +0.509 and +0.116
+     - 0
+     - +0.096 and +0.098 (fast corner, capture)
+     -
+     - 0 around the changed nets
+     - 611,392.62 and 612,080.78
+     - `021-release14.rst <021-release14.rst>`_
+   * - 37
+     - release 1.4: ``make signoff --record`` from a clean clone (1.0
+       to 1.3 rebuilt as recorded at ``6730219``, both 1.4 stages
+       identical to run 36's; documents brought to ``def00b6``), own
+       checks, both PASS
+     - +0.509 and +0.116
+     - 0
+     - +0.096 and +0.098 (fast corner, capture)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `021-release14.rst <021-release14.rst>`_

@@ -94,6 +94,26 @@ sbas_uplink_eco85_r1p3,synth_cells,40735
 sbas_uplink_eco85_r1p3,timed_endpoints,104777
 sbas_uplink_eco85_r1p3,uplink_latency_mismatch_cycles,0
 sbas_uplink_eco85_r1p3,wire_length_um,2.7505e+06
+sbas_uplink_eco85_r1p4,bench_loop_cycles,523
+sbas_uplink_eco85_r1p4,bench_uplink_latency_l1_cycles,11
+sbas_uplink_eco85_r1p4,bench_uplink_latency_l5_cycles,11
+sbas_uplink_eco85_r1p4,bench_uplink_samples_per_cycle,1
+sbas_uplink_eco85_r1p4,cell_area_um2,612081
+sbas_uplink_eco85_r1p4,core_area_um2,2.60054e+06
+sbas_uplink_eco85_r1p4,die_area_um2,2.65797e+06
+sbas_uplink_eco85_r1p4,eco85_cumulative_cell_changes,1103
+sbas_uplink_eco85_r1p4,eco_cell_changes,0
+sbas_uplink_eco85_r1p4,excepted_endpoints,17852
+sbas_uplink_eco85_r1p4,exceptions,13
+sbas_uplink_eco85_r1p4,hold_slack_ns,0.097762
+sbas_uplink_eco85_r1p4,max_delays_ns,10
+sbas_uplink_eco85_r1p4,period_ns,11.764
+sbas_uplink_eco85_r1p4,power_mw,53.6989
+sbas_uplink_eco85_r1p4,setup_slack_ns,0.115797
+sbas_uplink_eco85_r1p4,synth_cells,40781
+sbas_uplink_eco85_r1p4,timed_endpoints,104698
+sbas_uplink_eco85_r1p4,uplink_latency_mismatch_cycles,0
+sbas_uplink_eco85_r1p4,wire_length_um,2.75244e+06
 sbas_uplink_r1p1,bench_loop_cycles,523
 sbas_uplink_r1p1,bench_uplink_latency_l1_cycles,11
 sbas_uplink_r1p1,bench_uplink_latency_l5_cycles,11
@@ -151,3 +171,22 @@ sbas_uplink_r1p3,synth_cells,40626
 sbas_uplink_r1p3,timed_endpoints,104777
 sbas_uplink_r1p3,uplink_latency_mismatch_cycles,0
 sbas_uplink_r1p3,wire_length_um,2.74314e+06
+sbas_uplink_r1p4,bench_loop_cycles,523
+sbas_uplink_r1p4,bench_uplink_latency_l1_cycles,11
+sbas_uplink_r1p4,bench_uplink_latency_l5_cycles,11
+sbas_uplink_r1p4,bench_uplink_samples_per_cycle,1
+sbas_uplink_r1p4,cell_area_um2,611393
+sbas_uplink_r1p4,core_area_um2,2.60054e+06
+sbas_uplink_r1p4,die_area_um2,2.65797e+06
+sbas_uplink_r1p4,eco_cell_changes,0
+sbas_uplink_r1p4,excepted_endpoints,17852
+sbas_uplink_r1p4,exceptions,13
+sbas_uplink_r1p4,hold_slack_ns,0.096309
+sbas_uplink_r1p4,max_delays_ns,10
+sbas_uplink_r1p4,period_ns,12.218
+sbas_uplink_r1p4,power_mw,52.4267
+sbas_uplink_r1p4,setup_slack_ns,0.509165
+sbas_uplink_r1p4,synth_cells,40893
+sbas_uplink_r1p4,timed_endpoints,104698
+sbas_uplink_r1p4,uplink_latency_mismatch_cycles,0
+sbas_uplink_r1p4,wire_length_um,2.74493e+06
