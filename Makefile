@@ -132,6 +132,25 @@ test-spare-exclusion: $(MACRO_LIBS)
 
 # One inv_2 spare is moved onto a channel's sample register, in the DEF and the table alike, and its
 # output is put on a net of its own in another copy. The floorplan check must fail on each for that reason.
+# The 1.4 layout with one used tie cell left out of the table of used spares: its HI then drives a net
+# that the check must not allow.
+USED_TRIAL_FOLDER ?= build/r1p4/base/change
+
+.PHONY: test-used-spares
+test-used-spares: $(MACRO_LIBS)
+	@mkdir -p $(SPARE_TRIALS)/used
+	@folder=$(USED_TRIAL_FOLDER); trial=$(SPARE_TRIALS)/used; \
+	tie=$$(awk -F'\t' '$$2 ~ /__conb_1$$/ {print $$1; exit}' $$folder/used_spares.tsv); \
+	test -n "$$tie" || { echo "no used tie cell in $$folder/used_spares.tsv"; exit 1; }; \
+	awk -F'\t' -v tie=$$tie '$$1 != tie' $$folder/used_spares.tsv > $$trial/used_spares.tsv; \
+	test $$(diff $$folder/used_spares.tsv $$trial/used_spares.tsv | grep -c '^<') -eq 1 || { echo "$$tie was not left out once"; exit 1; }; \
+	CHECK_DEF=$$folder/sbas_uplink.def CHECK_START_DEF=$(CHECK_START_DEF) CHECK_SPARES=$$folder/spares.tsv \
+	  CHECK_USED=$$trial/used_spares.tsv $(CHECK_RUN) scripts/check_floorplan.tcl > $$trial/report.txt 2>&1 \
+	  && { echo "the check passed $$tie driving a net with no row in the table of used spares"; exit 1; }; \
+	grep -qE "^FAIL  $${tie%_conb_1}: $$tie HI drives $${tie%_conb_1}_high$$" $$trial/report.txt \
+	  || { echo "the check did not find the HI of $$tie"; grep '^FAIL' $$trial/report.txt; exit 1; }; \
+	echo "used: $$(grep "^FAIL  $${tie%_conb_1}: $$tie HI" $$trial/report.txt)"
+
 test-spare-rules: $(MACRO_LIBS)
 	@mkdir -p $(SPARE_TRIALS)/rules
 	@folder=$(SPARE_TRIAL_FOLDER); trial=$(SPARE_TRIALS)/rules; \

@@ -143,7 +143,10 @@ The floorplan check first failed on the 81.84 MHz layout with 14
 failures, because it took every tie cell with a used ``HI`` and every
 used spare left on its tie net for a broken group. It now reads the
 table of used spares (``CHECK_USED``), and without that table it still
-fails the same way. The spare rules' figures are those of 1.3 (rule 1
+fails the same way. ``make test-used-spares`` leaves one used tie cell
+out of the table and sees the check fail on it::
+
+  used: FAIL  spare_mb_g26: spare_mb_g26_conb_1 HI drives spare_mb_g26_high The spare rules' figures are those of 1.3 (rule 1
 242.9 and 293.4 um, rule 2 694.2 and 712.8 um).
 
 Both 1.4 sign-offs then ran side by side, 7 threads each, in about 40
