@@ -196,3 +196,25 @@ Its figures are those of run 36 to the last digit that the reports
 print, and ``runs/signoff.csv`` holds the 20 that each configuration
 records. A local run of ``.ci/run`` on a clean clone of ``def00b6``
 with an empty ``HOME`` passed in 1,785 s beside it.
+
+Run 38: the release bars
+========================
+
+The clone of run 37 was brought to ``256e64e``, which adds run 37's
+figures and the documents, and ran ``signoff run --release`` of both
+1.4 configurations side by side on run 37's build, 7 threads each, in
+1,902 s::
+
+  SIGNOFF PASS sbas_uplink_r1p4: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sbas_uplink_eco85_r1p4: 31 passed; not applicable: rebuilt, levels, faults
+
+Nothing stands in ``signoff/pending``. ``make handoff`` on the session's
+build wrote both 1.4 revisions' views with both spare tables
+(``build/handoff/r1p4-base`` and ``r1p4-eco85``, each corner and mode
+in a session of its own).
+
+Not checked in these runs: no bench run provokes the asynchronous
+assertion of the bus side's core reset copy inside an ``hclk`` setup
+window, and no timing check covers it (the specification lists it).
+The 12 and 4 ps moves of slow setup and fast hold were not traced to a
+single net.

@@ -44,9 +44,10 @@ the groups on the places where their flop fits, met the rules as the
 specification derives them again, and passed every own check and every
 sign-off check but ``record``.
 
-Release 1.4 (runs 37 and 38, ``021-release14.rst``) is recorded by
-``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout brought to
-``def00b6``. It mends three faults at the ports by a metal-only change
+Release 1.4 is commit ``256e64e`` (runs 37 and 38,
+``021-release14.rst``), recorded by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean checkout brought to ``def00b6``
+and passed with ``signoff run --release`` at ``256e64e``. It mends three faults at the ports by a metal-only change
 on both routed 1.3 databases, wired from their spare cells (run 36).
 
 Each row is one run that decided something. Timing is setup at the slow
@@ -449,6 +450,16 @@ run 16's database.
      - +0.509 and +0.116
      - 0
      - +0.096 and +0.098 (fast corner, capture)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `021-release14.rst <021-release14.rst>`_
+   * - 38
+     - release 1.4: ``signoff run --release`` of both at ``256e64e`` on
+       run 37's build
+     - the same as run 37
+     - 0
+     - the same as run 37
      -
      - 0
      - 611,392.62 and 612,080.78
