@@ -19,8 +19,8 @@ R1P4_START_base := build/r1p3/base/change
 R1P4_START_eco85 := build/r1p3/eco85/change
 R1P4_SIGNOFF_base := signoff/sbas_uplink_r1p4.toml
 R1P4_SIGNOFF_eco85 := signoff/sbas_uplink_eco85_r1p4.toml
-R1P4_SCRIPTS := $(ECO85_SCRIPTS) flow/r1p4/settings.tcl flow/r1p4/change.tcl flow/r1p3/finish.tcl flow/held_route.tcl \
-                scripts/def_nets.py
+R1P4_SCRIPTS := $(ECO85_SCRIPTS) flow/r1p4/settings.tcl flow/r1p4/change.tcl flow/spare_change.tcl \
+                flow/spare_change_end.tcl flow/r1p3/finish.tcl flow/held_route.tcl scripts/def_nets.py
 R1P4_STARTS := eco/r1p3_finals.sha256
 R1P4_LAYERS := met1-met4
 R1P4_ROUNDS := 1 2 3
