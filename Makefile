@@ -186,10 +186,11 @@ clean-layout:
 # The function checks and the layout run side by side. The layout ends with equivalence, the early
 # sign-off on the placed DEF and the floorplan check, and the committed power feed points must match the
 # outline just built. The 1.0 sources are frozen, so their coverage and mutants can no longer change: the
-# bench runs on the 1.0 design and on both 1.2 copies, and coverage and mutants run on the 85 MHz 1.2 copy,
-# which holds all three patches.
+# bench runs on the 1.0 design and on both 1.5 copies, and coverage and mutants run on the 85 MHz 1.5 copy,
+# which holds every patch. Each revision also runs the three tests of 1.4 on the 1.3, 1.4 and 1.5 sources,
+# and the reset edge check on the 1.4 and 1.5 synthesis.
 SIGNOFF_CI_CHECKS ?= lock,design,bench
-SIGNOFF_CI_ECO85_R1P4_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_ECO85_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_THREADS := 6
 
 .PHONY: ci ci-function ci-layout signoff-early power-sources-check picture
@@ -203,19 +204,21 @@ ci:
 	echo "function checks: exit $$function_status, layout checks: exit $$layout_status"; \
 	test $$function_status -eq 0 -a $$layout_status -eq 0
 
-ci-function: model-selftest r1p4-sources
+ci-function: model-selftest r1p4-sources r1p5-sources
 	@status=0; \
-	for revision in $(R1P4_REVISIONS); do \
-	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p4/$$revision/src \
-	    SELFTEST_OUT=build/r1p4/$$revision/model_selftest || status=1; \
+	for revision in $(R1P5_REVISIONS); do \
+	  $(MAKE) --no-print-directory model-selftest SELFTEST_SOURCES=build/r1p5/$$revision/src \
+	    SELFTEST_OUT=build/r1p5/$$revision/model_selftest || status=1; \
 	  $(MAKE) --no-print-directory r1p4-runs-$$revision || status=1; \
+	  $(MAKE) --no-print-directory r1p5-runs-$$revision || status=1; \
+	  $(MAKE) --no-print-directory r1p5-reset-edge-$$revision || status=1; \
 	done; \
 	signoff run signoff/sbas_uplink.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff_ci \
 	  || status=1; \
-	signoff run signoff/sbas_uplink_r1p4.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
-	  --out build/signoff_ci_r1p4 || status=1; \
-	signoff run signoff/sbas_uplink_eco85_r1p4.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_R1P4_CHECKS) \
-	  --out build/signoff_ci_eco85_r1p4 || status=1; \
+	signoff run signoff/sbas_uplink_r1p5.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_CHECKS) \
+	  --out build/signoff_ci_r1p5 || status=1; \
+	signoff run signoff/sbas_uplink_eco85_r1p5.toml -j $(SIGNOFF_THREADS) --only $(SIGNOFF_CI_ECO85_CHECKS) \
+	  --out build/signoff_ci_eco85_r1p5 || status=1; \
 	exit $$status
 
 ci-layout: place check-floorplan equivalence signoff-early power-sources-check
@@ -334,13 +337,14 @@ build/final/sbas_uplink.gds: build/final/sbas_uplink.def flow/merge_gds.py flow/
 	@tail -3 build/finish/merge_gds.log
 
 # hand-off views
-# Each revision gets its own folder. make handoff writes the views of release 1.4 with the spare table,
-# handoff-r1p3 those of release 1.3, handoff-r1p2 those of release 1.2, handoff-r1p1 those of release 1.1
-# and handoff-r1p0 those of release 1.0. Each corner's timing view and extraction come from a session of their own, and each mode's SDC is
-# written out flat with the clocks propagated. The Liberty views are written from the functional mode.
+# Each revision gets its own folder. make handoff writes the views of release 1.5 with the spare tables,
+# handoff-r1p4 to handoff-r1p1 those of releases 1.4 to 1.1 and handoff-r1p0 those of release 1.0. Each
+# corner's timing view and extraction come from a session of their own, and each mode's SDC is written
+# out flat with the clocks propagated. The Liberty views are written from the functional mode.
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
-HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85 r1p3-base r1p3-eco85 r1p4-base r1p4-eco85
+HANDOFF_REVISIONS := base eco85 r1p1-base r1p1-eco85 r1p2-base r1p2-eco85 r1p3-base r1p3-eco85 r1p4-base r1p4-eco85 \
+                     r1p5-base r1p5-eco85
 HANDOFF_FOLDER_base := build/final
 HANDOFF_SDC_base := constraints
 HANDOFF_FOLDER_eco85 = build/eco85/$(ECO85_LAST)
@@ -361,9 +365,14 @@ HANDOFF_FOLDER_r1p4-base := build/r1p4/base/change
 HANDOFF_SDC_r1p4-base := constraints
 HANDOFF_FOLDER_r1p4-eco85 := build/r1p4/eco85/change
 HANDOFF_SDC_r1p4-eco85 := constraints/eco85
+HANDOFF_FOLDER_r1p5-base := build/r1p5/base/change
+HANDOFF_SDC_r1p5-base := constraints
+HANDOFF_FOLDER_r1p5-eco85 := build/r1p5/eco85/change
+HANDOFF_SDC_r1p5-eco85 := constraints/eco85
 
-.PHONY: handoff handoff-r1p3 handoff-r1p2 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
-handoff: handoff-r1p4-base handoff-r1p4-eco85
+.PHONY: handoff handoff-r1p4 handoff-r1p3 handoff-r1p2 handoff-r1p1 handoff-r1p0 $(HANDOFF_REVISIONS:%=handoff-%)
+handoff: handoff-r1p5-base handoff-r1p5-eco85
+handoff-r1p4: handoff-r1p4-base handoff-r1p4-eco85
 handoff-r1p3: handoff-r1p3-base handoff-r1p3-eco85
 handoff-r1p2: handoff-r1p2-base handoff-r1p2-eco85
 handoff-r1p1: handoff-r1p1-base handoff-r1p1-eco85
@@ -379,6 +388,8 @@ handoff-r1p3-base: r1p3-base
 handoff-r1p3-eco85: r1p3-eco85
 handoff-r1p4-base: r1p4-base
 handoff-r1p4-eco85: r1p4-eco85
+handoff-r1p5-base: r1p5-base
+handoff-r1p5-eco85: r1p5-eco85
 
 $(HANDOFF_REVISIONS:%=handoff-%): handoff-%: $(MACRO_LIBS) $(ANTENNA_LEFS) $(ROUTING_CELL_LEF)
 	@rm -rf build/handoff/$* && mkdir -p build/handoff/$*
@@ -545,10 +556,9 @@ test-timing-classes:
 	tests/cases/timing_classes_check.sh $(SIGNOFF_OUT) build/tests/timing_classes
 
 # sign-off
-# make signoff builds both revisions of release 1.3 (and with them the 1.0, 1.1 and 1.2 databases, which
-# must come out as recorded), runs the project's own checks on each final netlist and layout, then the
-# whole sign-off of each 1.3 configuration. signoff-r1p2, signoff-r1p1 and signoff-r1p0 do the same for
-# releases 1.2, 1.1 and 1.0.
+# make signoff builds both revisions of release 1.5 (and with them the 1.0 to 1.4 databases, which must
+# come out as recorded), runs the project's own checks on each final netlist and layout, then the whole
+# sign-off of each 1.5 configuration. signoff-r1p4 to signoff-r1p0 do the same for releases 1.4 to 1.0.
 # Every step runs even when an earlier one fails, and the target fails if any of them did.
 SIGNOFF_FULL_THREADS := 8
 SIGNOFF_FLAGS ?=
@@ -564,7 +574,7 @@ define own_checks
 	  || { echo "$(1) floorplan check: FAIL"; status=1; };
 endef
 
-.PHONY: signoff signoff-r1p3 signoff-r1p2 signoff-r1p1 signoff-r1p0
+.PHONY: signoff signoff-r1p4 signoff-r1p3 signoff-r1p2 signoff-r1p1 signoff-r1p0
 # The two sign-offs of a release run side by side, each with half the threads, and print their logs in turn.
 SIGNOFF_SIDE_THREADS := 7
 
@@ -582,7 +592,10 @@ define release_signoff
 	exit $$status
 endef
 
-signoff: r1p4
+signoff: r1p5
+	$(call release_signoff,r1p5,$(R1P5_SIGNOFF_base),$(R1P5_SIGNOFF_eco85))
+
+signoff-r1p4: r1p4
 	$(call release_signoff,r1p4,$(R1P4_SIGNOFF_base),$(R1P4_SIGNOFF_eco85))
 
 signoff-r1p3: r1p3
@@ -610,3 +623,4 @@ include flow/r1p1.mk
 include flow/r1p2.mk
 include flow/r1p3.mk
 include flow/r1p4.mk
+include flow/r1p5.mk

@@ -1,0 +1,192 @@
+# Metal-only change of release 1.5 on a routed 1.4 database
+#
+# The bus side's copy of the core reset gains a third stage, cleared by the core reset like the other
+# two. That stage clears the copies of the two request registers that the core's synchronizers now read,
+# and the second stage reaches the bus side's logic, as core_in_reset, through a two-flop synchronizer
+# cleared by hresetn. Spare buffers drive the long wires out to the spares and back. Every new gate and
+# flop is a spare that 1.3 placed, so no cell is added, removed or moved, and only connections change.
+# The nets whose pins changed lose their wiring here and are routed afterwards with every other net held.
+
+set launch_threads [thread_count]
+source flow/settings.tcl
+source flow/common.tcl
+source flow/eco85/common.tcl
+source flow/r1p5/settings.tcl
+set_thread_count [expr {min($thread_count, $launch_threads)}]
+
+source flow/spare_change.tcl
+
+# A new flop on the clock, reset and scan enable branches nearest to it of a reference flop's trees: the
+# spare flop nearest to a cell that has a branch of each tree within reach.
+# A request copy's clear is no tree, so it gives no reset reference.
+proc has_branches {clock_reference reset_reference cell} {
+    foreach {pin reference} [list CLK $clock_reference RESET_B $reset_reference SCE $clock_reference] {
+        if {$reference eq ""} continue
+        if {[catch {nearest_branch $pin $reference $cell}]} { return 0 }
+    }
+    return 1
+}
+
+# A flop whose branches are near loads the clock tree least, so the reach of the settings is tried first,
+# and twice that where no spare flop has its branches so near. The flop's branches are then taken within
+# that reach, and the reach returns to the settings' afterwards (restore_reach).
+set settings_reach $branch_reach
+proc restore_reach {} { set ::branch_reach $::settings_reach }
+
+proc take_flop {near purpose clock_reference reset_reference} {
+    set reach $::branch_reach
+    if {[catch {take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference]} flop]} {
+        if {![string match "no spare * that fits" $flop]} { error $flop }
+        set ::branch_reach [expr {2 * $reach}]
+        set flop [take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference]]
+        puts "$purpose: no spare flop has its branches within $reach um, [$flop getName] within $::branch_reach um"
+    }
+    return $flop
+}
+
+proc new_flop {purpose near clock_reference reset_reference} {
+    set flop [take_flop $near $purpose $clock_reference $reset_reference]
+    attach $flop CLK [nearest_branch CLK $clock_reference $flop]
+    attach $flop RESET_B [nearest_branch RESET_B $reset_reference $flop]
+    attach $flop SCE [nearest_branch SCE $clock_reference $flop]
+    restore_reach
+    return $flop
+}
+
+# The centre of the cells on a list, as a point.
+proc centre {cells} {
+    set x 0
+    set y 0
+    foreach cell $cells {
+        lassign [location $cell] cx cy
+        incr x $cx
+        incr y $cy
+    }
+    return [list [expr {$x / [llength $cells]}] [expr {$y / [llength $cells]}]]
+}
+
+# A spare that passes a net on: the nearest buf_2, buf_8 or mux2_2, whose select and other input stay on
+# its group's tie net, so that it passes A0. Returns the cell and its input and output pins.
+proc take_buffer {near purpose} {
+    set best ""
+    foreach master {buf_2 buf_8 mux2_2} {
+        foreach entry [dict get $::free sky130_fd_sc_hd__$master] {
+            if {[[lindex $entry 0] getName] in $::avoid} continue
+            set away [distance [lindex $entry 0] $near]
+            if {$best eq "" || $away < [lindex $best 1]} { set best [list $master $away] }
+        }
+    }
+    if {$best eq ""} { error "no spare buffer is left" }
+    set master [lindex $best 0]
+    set cell [take_spare $master $near $purpose]
+    if {$master eq "mux2_2"} {
+        foreach pin {S A1} {
+            if {[pin_net $cell $pin] ne [group_tie_net $cell]} { error "[$cell getName]/$pin is not on its tie net" }
+        }
+        return [list $cell A0 X]
+    }
+    return [list $cell A X]
+}
+
+# next-state buffers of the request copies
+# Each register's next state comes from a small gate, so the buffer that passes it on to the copy is taken
+# first, nearest to that gate.
+set next_buffers {}
+foreach {kind name} $request_registers {
+    set next [pin_net [register $name] D]
+    dict set next_buffers $kind [list $next {*}[take_buffer [[net_driver $next] getInst] "${kind}_request_sent_q next"]]
+}
+
+# the copy's third stage
+# It takes the second stage, on the second stage's clock and reset trees (hclk and the core reset).
+set second [register $copy_last_stage]
+set release [new_flop core_release_q $second $second $second]
+set release_q [add_net $release_net]
+attach $release D [pin_net $second Q]
+attach $release Q $release_q
+join_chain $release
+
+# core_in_reset through a synchronizer
+# The inverter that 1.4 put behind the second stage now feeds only the synchronizer's first stage, and
+# the synchronizer's last stage drives core_in_reset through a spare buffer among its loads. Both stages
+# are on hclk and hresetn, the trees of the bus side's apply request register.
+set in_reset [$block findNet $core_in_reset_net]
+if {$in_reset eq "NULL"} { error "no net $core_in_reset_net" }
+set inverter [[net_driver $in_reset] getInst]
+if {![string match inv_* [master_of $inverter]] || [pin_net $inverter A] ne [pin_net $second Q]} {
+    error "$core_in_reset_net does not come from an inverter of [$second getName]"
+}
+set in_reset_loads [net_loads $in_reset]
+set loads_centre [centre [lmap term $in_reset_loads { $term getInst }]]
+set bus_register [register [dict get $request_registers apply]]
+set release_n [add_net $release_n_net]
+attach $inverter Y $release_n
+dict set retitled [$inverter getName] "u_sync_core_in_reset.stage1_q next, second stage inverted"
+set first_stage [new_flop "u_sync_core_in_reset.stage1_q" $inverter $bus_register $bus_register]
+set first_q [add_net $in_reset_stage_net]
+attach $first_stage D $release_n
+attach $first_stage Q $first_q
+join_chain $first_stage
+set last_stage [new_flop "u_sync_core_in_reset.stage2_q" $loads_centre $bus_register $bus_register]
+set last_q [add_net $in_reset_last_net]
+attach $last_stage D $first_q
+attach $last_stage Q $last_q
+join_chain $last_stage
+set in_reset_buffer [take_spare buf_8 $loads_centre "core_in_reset"]
+attach $in_reset_buffer A $last_q
+attach $in_reset_buffer X $in_reset
+puts "core reset seen by the bus: [$release getName] after [$second getName]; [$inverter getName],\
+    synchronizer [$first_stage getName] and [$last_stage getName], and [$in_reset_buffer getName] driving\
+    [llength $in_reset_loads] pins"
+
+# clear of the request copies
+# request_reset_n = hresetn and (third stage or scan_en): a nor of the third stage and scan_en, and a nor
+# of that with hresetn inverted, beside the third stage, and a spare buffer that drives both copies.
+set hold_gate [take_spare nor2_2 $release "request_reset_n, third stage or scan_en inverted"]
+set hold_n [add_net $hold_net]
+attach $hold_gate A $release_q
+attach $hold_gate B [nearest_branch SCE $bus_register $hold_gate]
+attach $hold_gate Y $hold_n
+set bus_inverter [take_spare inv_2 $hold_gate "request_reset_n, hresetn inverted"]
+set bus_reset_n [add_net $bus_reset_n_net]
+attach $bus_inverter A [nearest_branch RESET_B $bus_register $bus_inverter]
+attach $bus_inverter Y $bus_reset_n
+set reset_gate [take_spare nor2_2 $hold_gate "request_reset_n, before its buffer"]
+set reset_gate_y [add_net $request_reset_gate_net]
+attach $reset_gate A $bus_reset_n
+attach $reset_gate B $hold_n
+attach $reset_gate Y $reset_gate_y
+set reset_buffer [take_spare buf_8 $reset_gate "request_reset_n"]
+set request_reset_n [add_net $request_reset_net]
+attach $reset_buffer A $reset_gate_y
+attach $reset_buffer X $request_reset_n
+
+# request copies
+# Each copy takes its register's next state, through its buffer, on its register's clock, and the core's
+# synchronizer reads the copy instead of the register. The copy stands nearest to the middle of the
+# register and the synchronizer.
+foreach {kind name} $request_registers {
+    set request [register $name]
+    set synchronizer [register [dict get $request_synchronizers $kind]]
+    if {[pin_net $synchronizer D] ne [pin_net $request Q]} {
+        error "[$synchronizer getName]/D is not on [$request getName]/Q"
+    }
+    set copy [take_flop [centre [list $request $synchronizer]] "${kind}_request_sent_q" $request ""]
+    attach $copy CLK [nearest_branch CLK $request $copy]
+    attach $copy SCE [nearest_branch SCE $request $copy]
+    restore_reach
+    attach $copy RESET_B $request_reset_n
+    lassign [dict get $next_buffers $kind] next next_buffer input output
+    set next_copy [add_net [format $sent_next_net $kind]]
+    attach $next_buffer $input $next
+    attach $next_buffer $output $next_copy
+    attach $copy D $next_copy
+    set sent [add_net [format $sent_net $kind]]
+    attach $copy Q $sent
+    attach $synchronizer D $sent
+    join_chain $copy
+    puts "request copy $kind: [$copy getName] for [$request getName], next state through [$next_buffer getName],\
+        read by [$synchronizer getName]"
+}
+
+source flow/spare_change_end.tcl

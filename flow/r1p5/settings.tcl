@@ -1,0 +1,31 @@
+# Settings of the 1.5 metal-only change, for both revisions
+
+# registers of the change
+# The bus side's copy of the core reset (its last stage), the bus side's request registers and the first
+# stages of the core's request synchronizers, by their RTL names.
+set copy_last_stage u_bridge.u_sync_core_reset.stage2_q
+set request_registers {apply u_bridge.apply_request_q access u_bridge.access_request_q}
+set request_synchronizers {apply u_bridge.u_sync_apply_request.stage1_q access u_bridge.u_sync_access_request.stage1_q}
+set core_in_reset_net u_bridge.core_in_reset
+
+# names of the new nets
+set release_net u_bridge.core_release_q
+set release_n_net u_bridge.core_released_n
+set in_reset_stage_net u_bridge.u_sync_core_in_reset.stage1_q
+set in_reset_last_net u_bridge.u_sync_core_in_reset.stage2_q
+set sent_net {u_bridge.%s_request_sent_q}
+set sent_next_net {u_bridge.%s_request_next}
+set hold_net u_bridge.request_hold_n
+set bus_reset_n_net u_bridge.hresetn_n
+set request_reset_gate_net u_bridge.request_reset_gate_n
+set request_reset_net u_bridge.request_reset_n
+
+# spare cells
+# A new flop takes a branch of the clock, reset and scan enable trees from the nearest flop of the same
+# trees, and joins its scan chain behind the nearest flop on the same clock leaf.
+set spare_tie_master sky130_fd_sc_hd__conb_1
+set spare_prefix spare
+set branch_reach 40.0
+
+# held route
+set change_layers met1-met4
