@@ -13,7 +13,7 @@ R1P5_START_base := build/r1p4/base/change
 R1P5_START_eco85 := build/r1p4/eco85/change
 R1P5_SIGNOFF_base := signoff/sbas_uplink_r1p5.toml
 R1P5_SIGNOFF_eco85 := signoff/sbas_uplink_eco85_r1p5.toml
-R1P5_SCRIPTS := $(ECO85_SCRIPTS) flow/r1p5/settings.tcl flow/r1p5/change.tcl flow/spare_change.tcl \
+R1P5_SCRIPTS := $(ECO85_SCRIPTS) flow/r1p5/settings.tcl flow/r1p5/change.tcl flow/spare_change.tcl flow/common.tcl \
                 flow/spare_change_end.tcl flow/r1p3/finish.tcl flow/held_route.tcl scripts/def_nets.py scripts/held_cells.py
 R1P5_STARTS := eco/r1p4_finals.sha256
 R1P5_LAYERS := met1-met4
@@ -95,9 +95,12 @@ r1p5-equivalence-$(1): build/r1p5/$(1)/change/sbas_uplink.v
 	@$$(MAKE) --no-print-directory equivalence DESIGN_JSON=build/r1p5/$(1)/src/design.json \
 	  SYNTH_OUT=build/r1p5/$(1)/synth EQUIV_OUT=build/r1p5/$(1)/equivalence EQUIV_NETLIST=$$<
 
-build/r1p5/$(1)/change/inputs.sha256: $(R1P5_START_$(1))/sbas_uplink.def $(R1P5_START_$(1))/spares.tsv $(ECO85_VIEWS) FORCE \
-                                       | r1p5-starts-check
-	$$(call write_stamp,$(R1P5_START_$(1))/sbas_uplink.def $(R1P5_START_$(1))/spares.tsv \
+# The change reads the clock slews of the start from its typical extraction, which the 1.4 timing step
+# writes.
+build/r1p5/$(1)/change/inputs.sha256: $(R1P5_START_$(1))/sbas_uplink.def $(R1P5_START_$(1))/spares.tsv \
+                                       $(R1P5_START_$(1))/timing.tsv $(ECO85_VIEWS) FORCE | r1p5-starts-check
+	$$(call write_stamp,$(R1P5_START_$(1))/sbas_uplink.def $(R1P5_START_$(1))/sbas_uplink_typical.spef \
+	  $(R1P5_START_$(1))/spares.tsv \
 	  $(R1P5_START_$(1))/used_spares.tsv $(R1P5_START_$(1))/scan_chains.tsv $(ECO85_VIEWS) $(R1P5_SCRIPTS),$$(PNR_RUN) $(R1P5_LAYERS))
 
 build/r1p5/$(1)/change/sbas_uplink.def: build/r1p5/$(1)/change/inputs.sha256
@@ -106,6 +109,7 @@ build/r1p5/$(1)/change/sbas_uplink.def: build/r1p5/$(1)/change/inputs.sha256
 	for round in $(R1P5_ROUNDS); do \
 	  out=build/r1p5/$(1)/rounds/$$$$round; mkdir -p $$$$out; \
 	  ECO_START_DEF=$(R1P5_START_$(1))/sbas_uplink.def ECO_SPARES=$(R1P5_START_$(1))/spares.tsv \
+	    ECO_START_SPEF=$(R1P5_START_$(1))/sbas_uplink_typical.spef FLOW_SDC=$(R1P1_SDC_$(1))/func.sdc \
 	    ECO_USED=$(R1P5_START_$(1))/used_spares.tsv ECO_CHAINS=$(R1P5_START_$(1))/scan_chains.tsv ECO_OUT=$$$$out ECO_AVOID=$$$$avoid \
 	    $$(PNR_RUN) flow/r1p5/change.tcl > $$$$out/log.txt 2>&1 \
 	    || { grep -E '^(Error|\[ERROR)' $$$$out/log.txt | tail -5; break; }; \
@@ -148,10 +152,18 @@ build/r1p5/$(1)/change/sbas_uplink.gds: build/r1p5/$(1)/change/sbas_uplink.def f
 build/r1p5/$(1)/change/timing.tsv: build/r1p5/$(1)/change/sbas_uplink.def scripts/eco_timing.tcl $(ECO85_CONSTRAINTS)
 	$$(call r1p1_timing,build/r1p5/$(1)/change,$$<,$(R1P1_SDC_$(1))/func.sdc)
 
+# Sign-off holds clock pins to 150 ps at the typical corner; the stage checks that on its own extraction.
+build/r1p5/$(1)/change/clock_slew.tsv: build/r1p5/$(1)/change/timing.tsv flow/r1p5/clock_slew.tcl
+	SLEW_DEF=build/r1p5/$(1)/change/sbas_uplink.def SLEW_SPEF=build/r1p5/$(1)/change/sbas_uplink_typical.spef \
+	  SLEW_OUT=$$@.new FLOW_SDC=$(R1P1_SDC_$(1))/func.sdc $(TIMING_RUN) flow/r1p5/clock_slew.tcl \
+	  > build/r1p5/$(1)/change/clock_slew.log 2>&1; status=$$$$?; grep '^clock slew' build/r1p5/$(1)/change/clock_slew.log \
+	  || tail -5 build/r1p5/$(1)/change/clock_slew.log; test $$$$status -eq 0 && mv $$@.new $$@
+
 build/r1p5/$(1)/change/macros.tsv: build/r1p5/$(1)/change/timing.tsv scripts/macro_timing.tcl
 	$$(call r1p2_macro_timing,build/r1p5/$(1)/change,build/r1p5/$(1)/change/sbas_uplink.def,$(R1P1_SDC_$(1))/func.sdc,build/r1p5/$(1)/change)
 
 r1p5-$(1): build/r1p5/$(1)/change/sbas_uplink.gds build/r1p5/$(1)/change/timing.tsv build/r1p5/$(1)/change/macros.tsv \
+           build/r1p5/$(1)/change/clock_slew.tsv \
            r1p5-synth-$(1)
 endef
 $(foreach revision,$(R1P5_REVISIONS),$(eval $(call r1p5_revision,$(revision))))

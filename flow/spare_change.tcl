@@ -253,8 +253,9 @@ foreach row $chains { dict set tails [lindex $row 4] [lindex $row 0] }
 
 # The new flop goes behind the nearest flop on its clock leaf whose Q feeds its successor's scan input
 # directly, and the chain table gains one flop.
-proc join_chain {flop} {
-    set leaf [pin_net $flop CLK]
+# A flop clocked from a net with no chain flop on it names the leaf whose flops it may join.
+proc join_chain {flop {leaf ""}} {
+    if {$leaf eq ""} { set leaf [pin_net $flop CLK] }
     set best ""
     foreach term [net_loads $leaf] {
         set inst [$term getInst]

@@ -15,12 +15,114 @@ source flow/r1p5/settings.tcl
 set_thread_count [expr {min($thread_count, $launch_threads)}]
 
 source flow/spare_change.tcl
+foreach name $passed_over {
+    if {$name ni $avoid} { lappend avoid $name }
+}
+
+# clock slews of the start
+# Every hclk clock pin of the 1.4 layout is within 150 ps at the typical corner, the worst at 149.9 ps, and
+# in the trials a new flop on a leaf with its stub added some 1.3 ps per um of stub to its leaf, 47 ps for a stub of
+# under 40 um and 105 ps for one under 80 um. So each new flop takes the hclk leaf within reach whose worst
+# clock-pin slew in the start's extraction, with that estimate, is least and within a budget; a leaf that
+# takes a flop counts a step more for the next. Nets of the tree above the leaves qualify too, with the
+# same estimate; a flop clocked from one joins the chain of the nearest leaf's flops.
+foreach name {ECO_START_SPEF FLOW_SDC} {
+    if {![info exists ::env($name)]} { error "$name is not set" }
+}
+read_liberty $typical_lib
+foreach lib $macro_libs { read_liberty $lib }
+read_spef $::env(ECO_START_SPEF)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set clock_leaves {}
+set start_worst 0.0
+foreach net [$block getNets] {
+    if {![string match clknet_*_hclk [$net getName]]} continue
+    if {[net_root $net] ne [list "port hclk" 0]} { error "[$net getName] is no branch of the hclk tree" }
+    set worst 0.0
+    set places {}
+    foreach term [net_loads $net] {
+        set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        if {$pin eq ""} { error "no timing pin for [[$term getInst] getName]/[[$term getMTerm] getName]" }
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend places [$term getInst]
+    }
+    dict set clock_leaves [$net getName] [list $net $worst $places]
+    set start_worst [expr {max($start_worst, $worst)}]
+}
+if {![dict size $clock_leaves]} { error "no hclk leaf found" }
+puts "hclk leaves: [dict size $clock_leaves], worst clock-pin slew at typical [format %.1f [expr {1000 * $start_worst}]] ps"
+
+# A leaf on which the new flop can join a chain: a flop of it hands its scan data straight to the next.
+proc chain_leaf {net} {
+    foreach term [net_loads $net] {
+        set inst [$term getInst]
+        if {![is_register $inst] || ![dict exists $::successor [$inst getName]]} continue
+        if {[[pin [dict get $::successor [$inst getName]] SCD] getNet] eq [pin_net $inst Q]} { return 1 }
+    }
+    return 0
+}
+
+# The stub to a new flop adds to its leaf's slew about in proportion to its length, so a leaf qualifies
+# where its slew in the start and that estimate stay within the budget, and the least estimate wins.
+proc clock_leaf {cell} {
+    set best ""
+    dict for {name entry} $::clock_leaves {
+        lassign $entry net slew places
+        set away [tcl::mathfunc::min {*}[lmap place $places { distance $place $cell }]]
+        if {$away > [dbu $::branch_reach]} continue
+        set estimate [expr {$slew + $::clock_slew_per_um * [microns $away]}]
+        if {$estimate > $::clock_slew_budget} continue
+        if {$best eq "" || $estimate < [lindex $best 1]} { set best [list $name $estimate] }
+    }
+    if {$best eq ""} { error "no hclk leaf with room within $::branch_reach um of [$cell getName]" }
+    return [lindex $best 0]
+}
+
+# The new flop's own leaf, where it can join a chain there, so that its scan neighbours share its clock;
+# else the leaf nearest to it on which it can.
+proc chain_neighbours {flop} {
+    if {[chain_leaf [pin_net $flop CLK]]} { return [pin_net $flop CLK] }
+    set best ""
+    dict for {name entry} $::clock_leaves {
+        lassign $entry net slew places
+        if {![string match clknet_leaf_* $name] || ![chain_leaf $net]} continue
+        set away [tcl::mathfunc::min {*}[lmap place $places { distance $place $flop }]]
+        if {$best eq "" || $away < [lindex $best 1]} { set best [list $net $away] }
+    }
+    if {$best eq ""} { error "no hclk leaf with a chain flop" }
+    return [lindex $best 0]
+}
+
+# join_chain on a leaf, and where the flop's clock is another net than its successor's, a spare buffer
+# on the scan path to the successor, since the two clocks can arrive some 0.1 ns apart.
+proc join_chain_held {flop} {
+    join_chain $flop [chain_neighbours $flop]
+    set next [dict get $::successor [$flop getName]]
+    if {[pin_net $next CLK] eq [pin_net $flop CLK]} return
+    lassign [take_buffer $next "scan path from [$flop getName], for hold"] buffer input output
+    set scan [add_net "[$flop getName]_scan"]
+    attach $buffer $input [pin_net $flop Q]
+    attach $buffer $output $scan
+    attach $next SCD $scan
+    puts "scan: [$buffer getName] between [$flop getName] and [$next getName], whose clocks differ"
+}
+
+proc take_clock_leaf {flop} {
+    set name [clock_leaf $flop]
+    lassign [dict get $::clock_leaves $name] net slew places
+    dict set ::clock_leaves $name [list $net [expr {$slew + $::clock_slew_step}] [concat $places [list $flop]]]
+    puts "[$flop getName]: clock from $name ([format %.1f [expr {1000 * $slew}]] ps at typical in the start)"
+    return $net
+}
 
 # A new flop on the clock, reset and scan enable branches nearest to it of a reference flop's trees: the
 # spare flop nearest to a cell that has a branch of each tree within reach.
 # A request copy's clear is no tree, so it gives no reset reference.
 proc has_branches {clock_reference reset_reference cell} {
-    foreach {pin reference} [list CLK $clock_reference RESET_B $reset_reference SCE $clock_reference] {
+    if {[catch {clock_leaf $cell}]} { return 0 }
+    foreach {pin reference} [list RESET_B $reset_reference SCE $clock_reference] {
         if {$reference eq ""} continue
         if {[catch {nearest_branch $pin $reference $cell}]} { return 0 }
     }
@@ -28,25 +130,29 @@ proc has_branches {clock_reference reset_reference cell} {
 }
 
 # A flop whose branches are near loads the clock tree least, so the reach of the settings is tried first,
-# and twice that where no spare flop has its branches so near. The flop's branches are then taken within
+# then twice and three times that where no spare flop has its branches so near. The flop's branches are then taken within
 # that reach, and the reach returns to the settings' afterwards (restore_reach).
 set settings_reach $branch_reach
 proc restore_reach {} { set ::branch_reach $::settings_reach }
 
 proc take_flop {near purpose clock_reference reset_reference} {
     set reach $::branch_reach
-    if {[catch {take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference]} flop]} {
+    foreach factor {1 2 3} {
+        set ::branch_reach [expr {$factor * $reach}]
+        if {![catch {take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference]} flop]} {
+            if {$factor > 1} {
+                puts "$purpose: no spare flop has its branches within $reach um, [$flop getName] within $::branch_reach um"
+            }
+            return $flop
+        }
         if {![string match "no spare * that fits" $flop]} { error $flop }
-        set ::branch_reach [expr {2 * $reach}]
-        set flop [take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference]]
-        puts "$purpose: no spare flop has its branches within $reach um, [$flop getName] within $::branch_reach um"
     }
-    return $flop
+    error "$purpose: no spare flop has its branches within $::branch_reach um"
 }
 
 proc new_flop {purpose near clock_reference reset_reference} {
     set flop [take_flop $near $purpose $clock_reference $reset_reference]
-    attach $flop CLK [nearest_branch CLK $clock_reference $flop]
+    attach $flop CLK [take_clock_leaf $flop]
     attach $flop RESET_B [nearest_branch RESET_B $reset_reference $flop]
     attach $flop SCE [nearest_branch SCE $clock_reference $flop]
     restore_reach
@@ -104,7 +210,7 @@ set release [new_flop core_release_q $second $second $second]
 set release_q [add_net $release_net]
 attach $release D [pin_net $second Q]
 attach $release Q $release_q
-join_chain $release
+join_chain_held $release
 
 # core_in_reset through a synchronizer
 # The inverter that 1.4 put behind the second stage now feeds only the synchronizer's first stage, and
@@ -126,12 +232,12 @@ set first_stage [new_flop "u_sync_core_in_reset.stage1_q" $inverter $bus_registe
 set first_q [add_net $in_reset_stage_net]
 attach $first_stage D $release_n
 attach $first_stage Q $first_q
-join_chain $first_stage
+join_chain_held $first_stage
 set last_stage [new_flop "u_sync_core_in_reset.stage2_q" $loads_centre $bus_register $bus_register]
 set last_q [add_net $in_reset_last_net]
 attach $last_stage D $first_q
 attach $last_stage Q $last_q
-join_chain $last_stage
+join_chain_held $last_stage
 set in_reset_buffer [take_spare buf_8 $loads_centre "core_in_reset"]
 attach $in_reset_buffer A $last_q
 attach $in_reset_buffer X $in_reset
@@ -172,7 +278,7 @@ foreach {kind name} $request_registers {
         error "[$synchronizer getName]/D is not on [$request getName]/Q"
     }
     set copy [take_flop [centre [list $request $synchronizer]] "${kind}_request_sent_q" $request ""]
-    attach $copy CLK [nearest_branch CLK $request $copy]
+    attach $copy CLK [take_clock_leaf $copy]
     attach $copy SCE [nearest_branch SCE $request $copy]
     restore_reach
     attach $copy RESET_B $request_reset_n
@@ -180,11 +286,34 @@ foreach {kind name} $request_registers {
     set next_copy [add_net [format $sent_next_net $kind]]
     attach $next_buffer $input $next
     attach $next_buffer $output $next_copy
-    attach $copy D $next_copy
+    # A copy far from its buffer gets a second buffer beside it, a buf_8, whose larger input takes the long
+    # wire where the copy's D pin would need an antenna diode.
+    if {[distance $next_buffer $copy] > [dbu $relay_reach]} {
+        set relay [take_spare buf_8 $copy "${kind}_request_sent_q next, beside the copy"]
+        set relayed [add_net [format $sent_relay_net $kind]]
+        attach $relay A $next_copy
+        attach $relay X $relayed
+        attach $copy D $relayed
+        puts "request copy $kind: [$relay getName] beside the copy, [format %.1f [microns [distance $next_buffer $copy]]] um\
+            from [$next_buffer getName]"
+    } else {
+        attach $copy D $next_copy
+    }
     set sent [add_net [format $sent_net $kind]]
     attach $copy Q $sent
-    attach $synchronizer D $sent
-    join_chain $copy
+    # A copy far from the core's synchronizer drives it through a buffer beside the copy.
+    if {[distance $copy $synchronizer] > [dbu $relay_reach]} {
+        lassign [take_buffer $copy "${kind}_request_sent_q, beside the copy"] driver input output
+        set sent_far [add_net [format $sent_far_net $kind]]
+        attach $driver $input $sent
+        attach $driver $output $sent_far
+        attach $synchronizer D $sent_far
+        puts "request copy $kind: [$driver getName] drives the synchronizer,\
+            [format %.1f [microns [distance $copy $synchronizer]]] um away"
+    } else {
+        attach $synchronizer D $sent
+    }
+    join_chain_held $copy
     puts "request copy $kind: [$copy getName] for [$request getName], next state through [$next_buffer getName],\
         read by [$synchronizer getName]"
 }

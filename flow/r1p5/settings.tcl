@@ -15,17 +15,31 @@ set in_reset_stage_net u_bridge.u_sync_core_in_reset.stage1_q
 set in_reset_last_net u_bridge.u_sync_core_in_reset.stage2_q
 set sent_net {u_bridge.%s_request_sent_q}
 set sent_next_net {u_bridge.%s_request_next}
+set sent_relay_net {u_bridge.%s_request_next_relayed}
+set sent_far_net {u_bridge.%s_request_sent_far}
 set hold_net u_bridge.request_hold_n
 set bus_reset_n_net u_bridge.hresetn_n
 set request_reset_gate_net u_bridge.request_reset_gate_n
 set request_reset_net u_bridge.request_reset_n
 
 # spare cells
-# A new flop takes a branch of the clock, reset and scan enable trees from the nearest flop of the same
-# trees, and joins its scan chain behind the nearest flop on the same clock leaf.
+# A new flop takes a branch of the reset and scan enable trees from the nearest flop of the same trees
+# and an hclk leaf with room (flow/r1p5/change.tcl), and joins its scan chain behind the nearest flop on
+# the same clock leaf.
 set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_prefix spare
 set branch_reach 40.0
+# A new flop's hclk leaf must have its worst clock-pin slew at typical in the start, with the estimate for
+# the stub, within the budget (ns, ns per um), and a leaf counts a step more for each new flop it takes.
+set clock_slew_budget 0.135
+set clock_slew_per_um 0.0013
+set clock_slew_step 0.050
+# A request copy farther than this from its next-state buffer, or from the core's synchronizer, gets a
+# buffer beside it on that wire (um).
+set relay_reach 100.0
+# Spares that every round passes over: the NOR of group spare_sc_g38 has its output pin boxed in by met1
+# wires of its neighbours, and each trial's route to it shorted in both revisions.
+set passed_over {spare_sc_g38_nor2_2}
 
 # held route
 set change_layers met1-met4
