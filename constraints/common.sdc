@@ -128,15 +128,19 @@ foreach port [get_ports scan_out*] {
 # Requests and acknowledges cross as levels through two-flop synchronizers, and the shadow and pending
 # registers that they qualify stay still while the other side reads them. The core's read holding register
 # stays still from its load until the core takes the next access, and no reset clears it, so a core reset
-# after the acknowledge leaves the word that the bus loads.
+# after the acknowledge leaves the word that the bus loads. The core reset clears the bus side's copy of it
+# at once. That copy's second stage reaches the bus side's logic only through the two-flop synchronizer
+# u_sync_core_in_reset, and its third stage only the clear of the request copies that the core reads, which
+# it releases on hclk.
 set bus_registers [all_registers -clock hclk]
 set core_registers [all_registers -clock core_clk]
 # Paths from hclk registers into core_clk registers are crossings, bounded to 10 ns (under one core period).
 set_max_delay -ignore_clock_latency 10.0 -from $bus_registers -to $core_registers
 # A hold check has no meaning on those crossings, because the clocks are asynchronous.
 set_false_path -hold -from $bus_registers -to $core_registers
-# Paths from core_clk registers into hclk registers (acknowledges, read data, the core reset seen by the
-# bus) are crossings, bounded to 10 ns as well.
+# Paths from core_clk registers into hclk registers (acknowledges, read data, and the core reset through
+# the bus side's copy of it into the synchronizer and the request copies' clear) are crossings, bounded to
+# 10 ns as well.
 set_max_delay -ignore_clock_latency 10.0 -from $core_registers -to $bus_registers
 # No hold check on those crossings either, for the same reason.
 set_false_path -hold -from $core_registers -to $bus_registers
