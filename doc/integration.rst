@@ -83,13 +83,23 @@ metal-only change on the 1.3 layouts wired from their spares. A message
 byte is read at the take of the first bit of the byte before it, so a
 write that completes before that bit begins is sent. A read that the
 core acknowledged before a core reset completes with the acknowledged
-word or with ERROR. The bus side sees a core reset as soon as it
-asserts, also a reset of a few nanoseconds that a tester drives in test
-mode. Ports, registers, constraints and the revision word are those of
-1.3. The views, written by ``make handoff`` into
-``build/handoff/r1p4-base/`` and ``r1p4-eco85/``, carry the table of the
-spares left (``spares.tsv``) and of those that the change used
-(``used_spares.tsv``).
+word or with ERROR. The bus side sees every core reset, also a reset of
+a few nanoseconds that a tester drives in test mode. Ports, registers,
+constraints and the revision word are those of 1.3. Its views are
+written by ``make handoff-r1p4`` into ``build/handoff/r1p4-base/`` and
+``r1p4-eco85/``.
+
+Release 1.5 lets the bus side's logic see the core reset only through
+a synchronizer, as a metal-only change on the 1.4 layouts wired from
+their spares (see Clocks and resets). ``CORE_IN_RESET`` rises at the
+second or third ``hclk`` edge after ``core_rst_n`` falls and falls at
+the fourth or fifth edge after the core leaves reset, two edges later
+than in 1.4 each way; the core stops seeing a raised request as soon as
+``core_rst_n`` falls. Ports, registers, constraints and the revision
+word are those of 1.4. The views, written by ``make handoff`` into
+``build/handoff/r1p5-base/`` and ``r1p5-eco85/``, carry the table of the
+spares left (``spares.tsv``) and of those that releases 1.4 and 1.5
+used (``used_spares.tsv``).
 
 Release 1.1 (commit ``3f20c8f``) has the same registers and ports; its
 views are written by ``make handoff-r1p1``.
@@ -122,7 +132,11 @@ it has seen ``hresetn`` stay high.
 ``core_rst_n`` may be asserted and released at any time. The block
 releases it through its own reset synchronizer, so the core leaves reset
 two ``core_clk`` edges after the pin rises. In test mode the tester
-drives the core reset directly.
+drives the core reset directly. The bus side sees the core reset through
+a copy that the core reset clears at once and a two-flop synchronizer
+on ``hclk`` behind it (``CORE_IN_RESET``, the interface's Resets); the
+copy itself reaches only the clear pins of the request registers that
+the core reads.
 
 Bus
 ===

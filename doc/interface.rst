@@ -557,16 +557,19 @@ handshake's core side. Memory contents are kept, but ``FILL`` = 0 makes
 the history unused until it is refilled. A memory write in flight when
 ``core_rst_n`` falls may or may not take place at its own address, and
 no other entry changes. The core then runs its reset
-defaults until the next apply. The bus domain sees the core reset as
-soon as it asserts, however short it is, and its release through a
-synchronizer (``CORE_IN_RESET`` in ``BUS_STATUS``). Shadow
-registers keep their values and their accesses keep working. An access
-that needs the core gets ERROR from the cycle the bus domain sees the
-reset until it sees the release, which is at most 4 ``hclk`` cycles
-after the core leaves reset. An access waiting when the core resets
-completes with ERROR, unless the core had already acknowledged it. Such
-an access may also complete normally, a read with the word that the core
-acknowledged.
+defaults until the next apply. The bus domain sees every core reset,
+however short, through a synchronizer (``CORE_IN_RESET`` in
+``BUS_STATUS``): from the second or third ``hclk`` edge after
+``core_rst_n`` falls until the fourth or fifth ``hclk`` edge after the
+core leaves reset, so at most 5 ``hclk`` cycles after it. A request
+that the bus has raised to the core is withdrawn from the core as soon
+as ``core_rst_n`` falls, and the bus raises none until it sees the
+release. Shadow registers keep their values and their accesses keep
+working. An access that needs the core gets ERROR from the cycle the
+bus domain sees the reset until it sees the release. An access waiting
+when the core resets completes with ERROR, unless the core had already
+acknowledged it. Such an access may also complete normally, a read with
+the word that the core acknowledged.
 
 ``hresetn`` alone returns the shadows, ``BUS_STATUS`` and the slave to
 their reset values (``IDENTIFICATION`` is a constant) and drops the bus side of the handshake. It does not

@@ -111,12 +111,20 @@ The two domains meet only in the domain bridge. Requests and
 acknowledges are levels of a four-phase handshake through two-flop
 synchronizers, and each reset clears only its own side, so no reset can
 create a request or an acknowledge. The bus side's copy of the core
-reset is the exception: the core reset clears both stages of its
-synchronizer at once, and they release through two ``hclk`` edges. The
-bus therefore sees a core reset of any width, also in test mode, where
-the tester drives the core reset with no stretch, and it raises no
-request until the idle and acknowledge levels that it sees are the
-core's own again. The core's read holding register has no reset, so a
+reset is the exception: the core reset clears its three stages at once,
+and they release through three ``hclk`` edges. The copy's third stage
+clears at once the copies of the two request registers that the core's
+synchronizers read, and its second stage reaches the bus side's logic,
+as ``core_in_reset``, only through a two-flop synchronizer
+(``u_sync_core_in_reset``, cleared by ``hresetn``). The bus therefore
+sees a core reset of any width, also in test mode, where the tester
+drives the core reset with no stretch; the core sees no request from
+the moment the core reset asserts; and the bus raises a request again
+only once the idle and acknowledge levels that it sees are the core's
+own. No ``hclk`` register takes the copy's edge on a data pin except
+the synchronizer's first stage, which the reset edge check
+(``scripts/reset_edge_check.py``) shows on each netlist. The core's read
+holding register has no reset, so a
 read that the core acknowledged just before a core reset completes
 with the acknowledged word. ``hresetn`` clears the shadows and
 the bus-side data at once, so the core may take them in the middle of
@@ -831,13 +839,9 @@ are patches of a copy (``eco/port_faults/``), applied after those of
 
 The message store's read of the next byte now comes a message bit
 later than in 1.3, so the prefetch has seven bits to return before the
-byte is needed, and one bit ahead of a slot's two-bit last byte. The
-bus side's copy of the core reset asserts at once, so the bus ends a
-waiting access and raises no request from the moment the core reset
-asserts. That assertion is asynchronous to ``hclk``. A state register
-of the AHB port or the bridge whose setup window it falls in may take
-a mix of its two next states at that edge. No timing check covers that
-edge, and the bench does not provoke it.
+byte is needed, and one bit ahead of a slot's two-bit last byte.
+Release 1.5 changes how the bus side's logic reads the copy of the
+core reset (Release 1.5 core reset synchronizer).
 
 How it is made
 --------------
@@ -924,6 +928,182 @@ leaf's parent were not routed again, so the difference is the
 extraction of the rerouted wires near the tree; it was not traced to a
 single net. The new paths run between spare cells about 100 um from the
 message store and have several nanoseconds of slack.
+
+Release 1.5 core reset synchronizer
+===================================
+
+Release 1.5 lets the bus side's logic see the core reset only through a
+synchronizer, in both shipped revisions, as a metal-only change on
+their routed 1.4 databases. The RTL change is a patch of a copy
+(``eco/core_reset_sync/rtl.patch``), applied after those of 1.4; the
+bench and model are those of 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule (interface, requirements)
+     - Mend in the RTL
+     - Cells per revision
+   * - an ERROR response takes two cycles; an ``APPLY`` write waits for
+       the core's acknowledge; an access that needs the core gets ERROR
+       while the bus domain sees the core in reset (AHB-Lite slave);
+       no port accepts a transfer while the logic behind it is in reset
+     - the bus side's copy of the core reset gains a third stage
+       (``core_release_q``), cleared by the core reset like the other
+       two; ``core_in_reset`` comes from a two-flop synchronizer
+       (``u_sync_core_in_reset``, cleared by ``hresetn``) of the
+       second stage's complement; the core's request synchronizers read
+       copies of the two request registers (``apply_request_sent_q``,
+       ``access_request_sent_q``), which take the registers' next state
+       and which ``request_reset_n`` = ``hresetn`` and (third stage or
+       ``scan_en``) clears
+     - five spare flops, two NORs, an inverter and twelve buffers (some
+       of them muxes with their select tied) for long wires and scan
+       paths; the 1.4 inverter behind the second stage now feeds the
+       synchronizer
+
+The copy's edge now reaches registers of the bus side only where it is
+allowed to: the clear pins of the request copies, whose outputs only
+the core's synchronizers read, and the synchronizer's first stage.
+Every other ``hclk`` register, the slave's state register, the request
+registers, the write data register and the register bank's read
+register among them, sees ``core_in_reset`` as the output of a register
+on ``hclk``.
+
+The order of the two paths is what keeps 1.4's gains. Let E be the
+first ``hclk`` edge after the core reset falls. The copy's second stage
+rises no earlier than the second edge after the reset ends, so the
+synchronizer takes its low level cleanly at E + 1 at the latest, and
+``core_in_reset`` is high in the next state taken at E + 3 at the
+latest. The third stage lets the request copies leave their clear no
+earlier than after E + 2, so their first edge takes a next state in
+which the bus already sees the reset and drops its request. At the
+release the third stage rises one edge before ``core_in_reset`` falls,
+so each copy's first edge again takes a next state with the core seen
+in reset, and from then on the copy holds what its register holds. The
+bus therefore still sees every core reset, of any width and in every
+mode; the core sees no request from the moment the core reset asserts,
+so it serves none that the bus has ended; and the bus raises a request
+again only on idle and acknowledge levels sampled after the core left
+reset. In shift ``scan_en`` holds the copies' clear off, since the
+copy's stages then carry scan data; in ``capture`` the core reset
+clears the copies as it does in the functional mode.
+
+The bus domain now sees the core reset two or three ``hclk`` edges
+after ``core_rst_n`` falls, where 1.4 saw it at once, and its release
+four or five edges after the core leaves reset, two edges later than
+1.4. The bench's ``core_reset`` run checks the release against its
+bound of 5 ``hclk`` cycles; the latest in its sweep was 88.7 ns at
+50 MHz. The twelve bench runs and the three tests of 1.4 pass on both
+1.5 copies (``make r1p5-sim-<revision>``, ``make r1p5-runs-<revision>``).
+
+Reset edge check
+----------------
+
+``scripts/reset_edge_check.py`` reads a netlist with the kit's slow
+Liberty and the SRAM Liberty. A register is cleared by the core reset
+when the cone of its clear or preset pins reaches ``core_rst_n`` or a
+register so cleared. The check fails on every ``hclk`` register whose
+data pins (scan data left out) reach through combinational cells
+``core_rst_n`` or such a register, unless it is so cleared itself or is
+a synchronizer's first stage: its data comes through buffers and
+inverters from one register, and its output goes through buffers and
+inverters only to scan data and to data pins of registers on the same
+clock. ``make r1p5-reset-edge-<revision>`` runs it on the 1.4 and 1.5
+synthesis and requires a FAIL on 1.4 and a PASS on 1.5, and ``make
+r1p5-reset-edge-layout-<revision>`` does the same on the routed
+netlists. On the 1.4 synthesis it finds 88 ``hclk`` registers with the
+edge on a data pin, ``u_ahb.state_q`` among them; on 1.5 it finds the
+five synchronizer first stages of the bridge and the copy's own stages,
+and nothing else. It reads structure, not timing: it does not show that
+a synchronizer's second stage is timed, which the sign-off's crossing
+check covers.
+
+How it is made
+--------------
+
+``eco/r1p4_finals.sha256`` holds the 1.4 DEFs that the build checks
+before a 1.5 stage starts. One stage per revision (``flow/r1p5/``)
+makes the change by query on the 1.4 layout, with the procedures that
+the 1.4 stage now shares (``flow/spare_change.tcl`` and
+``flow/spare_change_end.tcl``; the 1.4 DEFs came out byte-identical
+after the split). Few spare flops stand near the bridge, so several new
+flops sit 100 to 300 um from what they connect to, and spare buffers
+drive those wires: one beside each request register's next-state gate
+(a ``nor3_1``), one beside a far copy on its next state and one on its
+way to the core's synchronizer, one in front of ``core_in_reset``'s
+loads and one behind the copies' clear.
+
+Sign-off holds every clock pin to 150 ps at the typical corner, and
+the 1.4 layouts stand at 149.9 ps. A new flop with its clock stub added
+about 1.3 ps per um of stub to its leaf in the trials. Each new flop
+therefore takes the ``hclk`` tree net within reach (40 um, then 80 and
+120 um) whose worst clock-pin slew in the start's typical extraction,
+with that estimate, is least and within 135 ps, and a net that takes a
+flop counts 50 ps more for the next. A flop on a net with no chain flop
+joins the chain on the nearest leaf, and where its scan successor sits
+on another clock net a spare buffer stands on the scan path between
+them, for hold. ``flow/r1p5/clock_slew.tcl`` checks the flops' clock
+pins after the stage. Each revision's chains 4 and 10 gain three and
+two flops (291 and 290).
+
+The nets whose pins changed (30 of the layout's nets and 20 new ones)
+lose their wiring and are routed on met1 to met4 with every other net
+held, as in 1.4, and the stage compares every other net with its start.
+A round whose wiring breaks a design rule, or for which the router put
+in an antenna diode, which a metal-only change can't take
+(``scripts/held_cells.py``), is followed by one that passes over the
+spare next to the violation or the diode. The NOR of spare group
+``spare_sc_g38``, whose output pin is boxed in by met1 wires of its
+neighbours, is passed over in every round, since each trial's route to
+it shorted. Both revisions were clean in round 1.
+
+Budgets
+-------
+
+No cell is added, removed, resized or moved, so the cell area stays that
+of 1.3 and 1.4, and the 85 MHz ECOs together stay at 1,103 of 2,015
+cells. Releases 1.4 and 1.5 together used 34 spares of each layout and
+the ``HI`` of 8 tie cells, so 472 spares and 39 spare flops are left.
+The table of used spares lists both releases' spares, the 1.4 inverter
+with its new use.
+
+Timing before and after
+-----------------------
+
+At each corner, on the parasitics extracted from each layout (ns, 1.4 /
+1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - setup WNS
+     - hold WNS
+   * - 81.84 MHz, slow
+     - +0.509 / +0.501
+     - +0.361 / +0.309
+   * - 81.84 MHz, typical
+     - +4.141 / +4.140
+     - +0.165 / +0.087
+   * - 81.84 MHz, fast
+     - +4.509 / +4.509
+     - +0.101 / +0.025
+   * - 85 MHz, slow
+     - +0.116 / +0.108
+     - +0.355 / +0.321
+   * - 85 MHz, typical
+     - +3.935 / +3.935
+     - +0.166 / +0.093
+   * - 85 MHz, fast
+     - +4.304 / +4.304
+     - +0.101 / +0.028
+
+TNS is 0 throughout. The worst setup path is the one of 1.4, 8 ps
+worse, which was not traced to a net. The worst hold is now a scan path
+from the access request copy (``spare_sc_g41_sdfrtp_1``), clocked from
+a leaf whose clock arrives 0.37 ns before that of its scan successor at
+the fast corner, through the spare buffer put there for it.
 
 Memories
 ========
