@@ -1,0 +1,182 @@
+=====================================
+Runs 39 and 40: release 1.5, not signed off
+=====================================
+
+Release 1.4 let the core reset clear the bus side's copy of it at once,
+and that copy's output, ``core_in_reset``, went straight into the next
+state of the AHB slave's state register, the bridge's request registers
+and the write data register. Its edge is asynchronous to ``hclk``, so a
+register whose bits see it at different times around an ``hclk`` edge
+can take a mix of two next states: a gate-level simulation of the
+routed 1.4 base, reported with the issue, caught the slave in
+``ERROR_SECOND`` after one ERROR cycle, and the 1.4 synthesis completed
+an ``APPLY`` write with OKAY and no apply. Release 1.5 mends the cause
+in both revisions, as one source patch (``eco/core_reset_sync/rtl.patch``)
+and one metal-only stage per revision on the routed 1.4 database.
+
+The check
+=========
+
+The project's own check is structural. ``scripts/reset_edge_check.py``
+fails on every ``hclk`` register whose data pins reach, through
+combinational cells, ``core_rst_n`` or a register that the core reset
+clears, unless the register is so cleared itself or is a
+synchronizer's first stage. ``make r1p5-reset-edge-<revision>`` and
+``make r1p5-reset-edge-layout-<revision>`` require it to fail on 1.4
+and pass on 1.5::
+
+  1.4 synthesis (both revisions)   RESET EDGE FAIL: 88 hclk registers take the core_rst_n edge on a data pin, such as u_ahb.state_q[0]$_DFFE_PN0P_
+  1.4 routed (both revisions)      RESET EDGE FAIL: 87 hclk registers take the core_rst_n edge on a data pin, such as u_ahb.state_q[0]$_DFFE_PN0P_
+  1.5 synthesis and routed (both)  RESET EDGE PASS: no hclk register takes the core_rst_n edge on a data pin except 5 synchronizer first stages
+
+The five first stages are those of the apply and access acknowledge
+and idle synchronizers and of ``u_sync_core_in_reset``. No gate-level
+simulation with delays was written: the check shows the structure that
+the mend needs, and the crossing check of sign-off times the rest.
+
+The mend
+========
+
+The issue's untried suggestion, an asynchronous copy acting only on the
+clear pins of the request registers, would still let the registers'
+outputs reach the slave (``apply_busy``, ``apply_done``,
+``access_done``) at the reset's edge. The mend therefore keeps the bus
+side's request registers synchronous and gives the core copies of them:
+each takes its register's next state, and only the core's synchronizer
+reads it. The copy of the core reset gains a third stage, which clears
+the request copies, and ``core_in_reset`` comes from a synchronizer.
+
+The first version synchronized the third stage. Its bench run
+``core_reset`` failed on the release bound of 5 ``hclk`` cycles (up to
+108.7 ns, against 101). Working the order through again showed that the
+synchronizer can take the second stage instead, one edge earlier: at
+the assertion it still shows the reset before the third stage can
+release the copies, and at the release it still shows the reset at the
+copies' first edge. With that change the latest release in the sweep
+was 88.7 ns, and all twelve bench runs and the three tests of 1.4 passed
+on both copies (``make r1p5-sim-<revision>``, ``r1p5-runs-<revision>``).
+
+Run 39: the metal-only stage on the session's build
+===================================================
+
+The checkout was new but the build folder of the earlier session was
+there. The new checkout's file dates made make redo the GDS merge of the
+base and the stages after it; every recorded hash matched
+(``eco/starts.sha256`` to ``eco/r1p4_finals.sha256``). The 1.4 stage
+was then split into shared procedures (``flow/spare_change.tcl``,
+``flow/spare_change_end.tcl``) and rerun: both 1.4 DEFs matched
+``eco/r1p4_finals.sha256``.
+
+The 1.5 stage (``flow/r1p5/change.tcl``) was brought up on the session's
+1.4 DEFs. Its first tries stopped on these, each mended in the stage:
+
+- A spare flop that a second round chose in the 81.84 MHz layout had no
+  ``hclk`` branch within 80 um. A flop is now the nearest spare flop
+  whose branches lie within reach.
+- In another round the router's antenna repair, asked for bridges only,
+  put a diode on ``u_bridge.access_request_sent_q``, and the splice
+  refused the net, since a metal-only change takes no cell.
+  ``scripts/held_cells.py`` now finds such a cell after the held route,
+  and the next round passes over the spare nearest to it.
+- The first routed trial broke the slew limit at the slow corner on the
+  request registers' next state (``_59657_``, a ``nor3_1``, 3.60 ns
+  against 1.47) and on the copies' clear (2.81 ns from a ``nor2_2``).
+  Spare buffers now drive those wires, and later ones beside far copies.
+- The synchronizer's last stage had taken a spare flop 550 um from
+  ``core_in_reset``'s loads at 85 MHz; it now takes the one nearest to
+  those loads, with a buffer there. At 81.84 MHz the synchronizer's
+  first stage had joined the clock leaf of ``u_ahb.write_q``, whose
+  path to ``hrdata[25]`` fell from +0.554 to +0.447 ns.
+
+With those mends both stages were clean in round 2, and ``make
+signoff`` (run 39's trial sign-off, without ``--record``) passed every
+own check and every sign-off check but ``clocks`` and ``record``::
+
+  fail slew/func/tt_025C_1v80: 158.98 ps (at most 150), u_bridge.access_write_data_q[29]$_DFFE_PN0P_/CLK; 10 of 11185 pins over   (81.84 MHz)
+  fail slew/func/tt_025C_1v80: 187.77 ps (at most 150), u_bridge.access_read_data_q[18]$_DFFE_PN0P_/CLK; 12 of 11185 pins over   (85 MHz)
+
+The 1.4 layouts already stand at 149.9 ps on the ``hclk`` tree at the
+typical corner, and the new flops' clock stubs had doubled short leaves
+(11 to 110 um of wire): a stub under 40 um added 47 ps to its leaf, one
+under 80 um 105 ps. The stage now picks each new flop's clock net by the
+start's typical slews with an estimate of 1.3 ps per um of stub, within
+135 ps, and checks the flops' clock pins itself after the route
+(``flow/r1p5/clock_slew.tcl``). The first stage to do so put flops on
+nets above the leaves and on leaves without chain flops, and the scan
+path from the access copy then missed hold at the fast corner by 41 ps
+(its clock 0.37 ns ahead of its successor's). A spare buffer now stands
+on such a scan path. The NOR of spare group ``spare_sc_g38`` shorted at
+its output pin in every trial of both revisions and is passed over.
+
+``make r1p5`` (8 threads) then ran both stages clean in round 1, in
+30 s each::
+
+  round 1: change: 20 spares used, 0 tie-high nets, 50 nets to route
+  round 1: held cells: the held route added no cell
+  round 1: spare finish: 50 new nets, 0 design rule violations around them, 0 antenna violations, 0 unrouted nets
+  NETS FROZEN PASS: 52399 nets of the start unchanged, 30 changed and 0 removed as listed, supply nets unchanged, 20 new nets   (81.84 MHz)
+  NETS FROZEN PASS: 52508 nets of the start unchanged, 30 changed and 0 removed as listed, supply nets unchanged, 20 new nets   (85 MHz)
+  clock slew: 11224 clock pins, worst 133.8 ps at u_modulator_l5.ul_i_pin_q[11]$_DFF_PP0_/CLK, 0 over 150 ps   (81.84 MHz)
+  clock slew: 11224 clock pins, worst 139.7 ps at u_registers.u_l5_shadows.u_mod_code_rate.value_q[17]$_DFF_PN0_/CLK, 0 over 150 ps   (85 MHz)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 81.84 MHz
+     - 85 MHz
+   * - spare flops: third stage, synchronizer stages, request copies
+     - ``sc_g37``; ``sc_g38``, ``sc_g42``; ``mb_g32``, ``sc_g41``
+     - ``sc_g37``; ``sc_g38``, ``sc_g42``; ``mb_g28``, ``sc_g41``
+   * - setup WNS slow, 1.4 / 1.5
+     - +0.509 / +0.501 ns
+     - +0.116 / +0.108 ns
+   * - hold WNS fast, 1.4 / 1.5
+     - +0.101 / +0.025 ns
+     - +0.101 / +0.028 ns
+
+Every TNS is 0. The worst setup path is the one of 1.4, 8 ps worse; it
+was not traced to a net. The worst hold is the scan path from the
+access copy through its buffer. The stage's own timing reads the
+functional constraints only; sign-off times the shift and capture
+modes.
+
+The project's own checks passed on the layouts of the trial sign-off
+(run 40 gives those of the final stage)::
+
+  scan shift check passed: 32 chains, 11185 flops, 39 tied spare flops outside the chains   (both)
+  MACRO CLOCK SHIFT PASS: 6 macros, 0 edges in 718 shift cycles, clock back on the first selected cycle   (both)
+  RESET XCHECK PASS; clock report (fast): 0 failures; ECO FROZEN CHECK PASS; floorplan check: 0 failures   (both)
+  Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0   (both, against the 1.5 synthesis)
+  message_deadline, reset_read, test_mode_reset: pass on the 1.5 sources   (both)
+
+The reset edge check failed in that run on the routed 1.4 netlist of
+the base for a reason of its own: it took the fill and tap cells, which
+no Liberty describes, for unknown cells, and the scan enable pins for
+data pins, so that no first stage of the routed netlist passed as a
+synchronizer. It now leaves out cells with no connection and both scan
+pins, and was run again on all eight netlists with the results above.
+
+Run 40: the record run, which failed
+====================================
+
+A clean clone of ``ac05194`` with an empty build, the tool paths alone
+and a scratch ``HOME`` rebuilt releases 1.0 to 1.4 with the recorded
+hashes and both 1.5 stages byte-identical to the session's
+(``eco/r1p5_finals.sha256``), and ran ``make signoff
+SIGNOFF_FLAGS=--record``. Every own check passed, and both
+configurations failed one check, ``clocks``, on the port skew of
+``hclk`` at the slow corner::
+
+  fail port_skew/func/ss_100C_1v60/hclk: 0.81913 ns (at most 0.6), spare_sc_g41_sdfrtp_1/CLK at 1.623, mean 2.442; 2 of 1153 port registers over
+  SIGNOFF FAIL sbas_uplink_r1p5 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+  fail port_skew/func/ss_100C_1v60/hclk: 0.81982 ns (at most 0.6), spare_sc_g41_sdfrtp_1/CLK at 1.624, mean 2.444; 2 of 1153 port registers over
+  SIGNOFF FAIL sbas_uplink_eco85_r1p5 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
+
+The access request copy (``spare_sc_g41_sdfrtp_1``) took its clock from
+``clknet_leaf_4_hclk``, a leaf far from the bus logic whose clock arrives
+0.8 ns before the mean of the port registers, and sign-off counts it as
+a port register. Release 1.5 is therefore not signed off. The next step
+is to let the stage choose only clock nets whose arrival lies within the
+port skew bound of the mean, as it now keeps the slew, and to run the
+record again.
