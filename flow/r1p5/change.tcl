@@ -19,13 +19,17 @@ foreach name $passed_over {
     if {$name ni $avoid} { lappend avoid $name }
 }
 
-# clock slews of the start
+# clock slews and arrivals of the start
 # Every hclk clock pin of the 1.4 layout is within 150 ps at the typical corner, the worst at 149.9 ps, and
 # in the trials a new flop on a leaf with its stub added some 1.3 ps per um of stub to its leaf, 47 ps for a stub of
 # under 40 um and 105 ps for one under 80 um. So each new flop takes the hclk leaf within reach whose worst
 # clock-pin slew in the start's extraction, with that estimate, is least and within a budget; a leaf that
 # takes a flop counts a step more for the next. Nets of the tree above the leaves qualify too, with the
 # same estimate; a flop clocked from one joins the chain of the nearest leaf's flops.
+# The tree's branches reach their clock pins at 0.26 to 1.41 ns at the typical corner. A new flop that
+# stands at a port (its data comes from an input port, or its output reaches an output port, through
+# logic alone) must take a branch whose clock arrives within a window of the mean arrival at the hclk
+# registers at ports, since those registers must all see the clock at nearly the same time.
 foreach name {ECO_START_SPEF FLOW_SDC} {
     if {![info exists ::env($name)]} { error "$name is not set" }
 }
@@ -42,17 +46,71 @@ foreach net [$block getNets] {
     if {[net_root $net] ne [list "port hclk" 0]} { error "[$net getName] is no branch of the hclk tree" }
     set worst 0.0
     set places {}
+    set arrivals {}
     foreach term [net_loads $net] {
         set pin [get_pins -quiet "[[$term getInst] getName]/[[$term getMTerm] getName]"]
         if {$pin eq ""} { error "no timing pin for [[$term getInst] getName]/[[$term getMTerm] getName]" }
         set worst [expr {max($worst, [get_property $pin slew_max])}]
+        lappend arrivals [get_property $pin arrival_max_rise]
         lappend places [$term getInst]
     }
-    dict set clock_leaves [$net getName] [list $net $worst $places]
+    if {![llength $places]} { error "[$net getName] has no loads" }
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {![string is double -strict $arrival]} { error "no clock arrival on [$net getName]" }
+    dict set clock_leaves [$net getName] [list $net $worst $places $arrival]
     set start_worst [expr {max($start_worst, $worst)}]
 }
 if {![dict size $clock_leaves]} { error "no hclk leaf found" }
 puts "hclk leaves: [dict size $clock_leaves], worst clock-pin slew at typical [format %.1f [expr {1000 * $start_worst}]] ps"
+
+# hclk registers at ports: those whose data pin an input port reaches through logic (scan pins left out,
+# and the clock and reset ports), and those that reach an output port through logic.
+proc logic_cone {nets forward} {
+    set seen [dict create]
+    set registers [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach term [$net getITerms] {
+            if {$forward ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[is_register $inst]} {
+                if {!$forward || [[$term getMTerm] getName] ni {CLK RESET_B SET_B SCD SCE}} {
+                    dict set registers [$inst getName] $inst
+                }
+                continue
+            }
+            if {[is_macro $inst]} continue
+            foreach other [$inst getITerms] {
+                if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                    lappend nets [$other getNet]
+                }
+            }
+        }
+    }
+    return $registers
+}
+set from_inputs {}
+set to_outputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getName] ni $clock_and_reset_ports} { lappend from_inputs [$bterm getNet] }
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend to_outputs [$bterm getNet] }
+}
+set port_registers [dict merge [logic_cone $from_inputs 1] [logic_cone $to_outputs 0]]
+set port_arrivals {}
+dict for {name inst} $port_registers {
+    set clock_pin [get_pins -quiet "$name/CLK"]
+    if {$clock_pin eq ""} { error "no timing pin for $name/CLK" }
+    if {"hclk" ni [lmap clock [get_property $clock_pin clocks] { get_name $clock }]} continue
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "no clock arrival at $name/CLK" }
+    lappend port_arrivals $arrival
+}
+if {[llength $port_arrivals] < 100} { error "only [llength $port_arrivals] hclk registers at ports found" }
+set port_mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts "hclk registers at ports: [llength $port_arrivals], mean clock arrival at typical [format %.3f $port_mean] ns"
 
 # A leaf on which the new flop can join a chain: a flop of it hands its scan data straight to the next.
 proc chain_leaf {net} {
@@ -66,17 +124,20 @@ proc chain_leaf {net} {
 
 # The stub to a new flop adds to its leaf's slew about in proportion to its length, so a leaf qualifies
 # where its slew in the start and that estimate stay within the budget, and the least estimate wins.
-proc clock_leaf {cell} {
+proc clock_leaf {cell port} {
     set best ""
     dict for {name entry} $::clock_leaves {
-        lassign $entry net slew places
+        lassign $entry net slew places arrival
+        if {$port && abs($arrival - $::port_mean) > $::port_arrival_window} continue
         set away [tcl::mathfunc::min {*}[lmap place $places { distance $place $cell }]]
         if {$away > [dbu $::branch_reach]} continue
         set estimate [expr {$slew + $::clock_slew_per_um * [microns $away]}]
         if {$estimate > $::clock_slew_budget} continue
         if {$best eq "" || $estimate < [lindex $best 1]} { set best [list $name $estimate] }
     }
-    if {$best eq ""} { error "no hclk leaf with room within $::branch_reach um of [$cell getName]" }
+    if {$best eq ""} {
+        error "no hclk leaf with room[expr {$port ? { and its arrival near the ports' mean} : {}}] within $::branch_reach um of [$cell getName]"
+    }
     return [lindex $best 0]
 }
 
@@ -109,19 +170,20 @@ proc join_chain_held {flop} {
     puts "scan: [$buffer getName] between [$flop getName] and [$next getName], whose clocks differ"
 }
 
-proc take_clock_leaf {flop} {
-    set name [clock_leaf $flop]
-    lassign [dict get $::clock_leaves $name] net slew places
-    dict set ::clock_leaves $name [list $net [expr {$slew + $::clock_slew_step}] [concat $places [list $flop]]]
-    puts "[$flop getName]: clock from $name ([format %.1f [expr {1000 * $slew}]] ps at typical in the start)"
+proc take_clock_leaf {flop port} {
+    set name [clock_leaf $flop $port]
+    lassign [dict get $::clock_leaves $name] net slew places arrival
+    dict set ::clock_leaves $name [list $net [expr {$slew + $::clock_slew_step}] [concat $places [list $flop]] $arrival]
+    puts "[$flop getName]: clock from $name ([format %.1f [expr {1000 * $slew}]] ps at typical in the start,\
+        arrival [format %.3f $arrival] ns[expr {$port ? { at a port} : {}}])"
     return $net
 }
 
 # A new flop on the clock, reset and scan enable branches nearest to it of a reference flop's trees: the
 # spare flop nearest to a cell that has a branch of each tree within reach.
 # A request copy's clear is no tree, so it gives no reset reference.
-proc has_branches {clock_reference reset_reference cell} {
-    if {[catch {clock_leaf $cell}]} { return 0 }
+proc has_branches {clock_reference reset_reference port cell} {
+    if {[catch {clock_leaf $cell $port}]} { return 0 }
     foreach {pin reference} [list RESET_B $reset_reference SCE $clock_reference] {
         if {$reference eq ""} continue
         if {[catch {nearest_branch $pin $reference $cell}]} { return 0 }
@@ -135,11 +197,11 @@ proc has_branches {clock_reference reset_reference cell} {
 set settings_reach $branch_reach
 proc restore_reach {} { set ::branch_reach $::settings_reach }
 
-proc take_flop {near purpose clock_reference reset_reference} {
+proc take_flop {near purpose clock_reference reset_reference port} {
     set reach $::branch_reach
     foreach factor {1 2 3} {
         set ::branch_reach [expr {$factor * $reach}]
-        if {![catch {take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference]} flop]} {
+        if {![catch {take_spare sdfrtp_1 $near $purpose [list has_branches $clock_reference $reset_reference $port]} flop]} {
             if {$factor > 1} {
                 puts "$purpose: no spare flop has its branches within $reach um, [$flop getName] within $::branch_reach um"
             }
@@ -150,9 +212,9 @@ proc take_flop {near purpose clock_reference reset_reference} {
     error "$purpose: no spare flop has its branches within $::branch_reach um"
 }
 
-proc new_flop {purpose near clock_reference reset_reference} {
-    set flop [take_flop $near $purpose $clock_reference $reset_reference]
-    attach $flop CLK [take_clock_leaf $flop]
+proc new_flop {purpose near clock_reference reset_reference port} {
+    set flop [take_flop $near $purpose $clock_reference $reset_reference $port]
+    attach $flop CLK [take_clock_leaf $flop $port]
     attach $flop RESET_B [nearest_branch RESET_B $reset_reference $flop]
     attach $flop SCE [nearest_branch SCE $clock_reference $flop]
     restore_reach
@@ -206,7 +268,7 @@ foreach {kind name} $request_registers {
 # the copy's third stage
 # It takes the second stage, on the second stage's clock and reset trees (hclk and the core reset).
 set second [register $copy_last_stage]
-set release [new_flop core_release_q $second $second $second]
+set release [new_flop core_release_q $second $second $second 0]
 set release_q [add_net $release_net]
 attach $release D [pin_net $second Q]
 attach $release Q $release_q
@@ -215,7 +277,10 @@ join_chain_held $release
 # core_in_reset through a synchronizer
 # The inverter that 1.4 put behind the second stage now feeds only the synchronizer's first stage, and
 # the synchronizer's last stage drives core_in_reset through a spare buffer among its loads. Both stages
-# are on hclk and hresetn, the trees of the bus side's apply request register.
+# are on hclk and hresetn, the trees of the bus side's apply request register. The last stage reaches the
+# slave's response ports, so its branch must arrive near the ports' mean; the first stage takes the same
+# window, so that the two stages see the clock at nearly the same time and the hold between them keeps
+# the tree's margin.
 set in_reset [$block findNet $core_in_reset_net]
 if {$in_reset eq "NULL"} { error "no net $core_in_reset_net" }
 set inverter [[net_driver $in_reset] getInst]
@@ -228,12 +293,12 @@ set bus_register [register [dict get $request_registers apply]]
 set release_n [add_net $release_n_net]
 attach $inverter Y $release_n
 dict set retitled [$inverter getName] "u_sync_core_in_reset.stage1_q next, second stage inverted"
-set first_stage [new_flop "u_sync_core_in_reset.stage1_q" $inverter $bus_register $bus_register]
+set first_stage [new_flop "u_sync_core_in_reset.stage1_q" $inverter $bus_register $bus_register 1]
 set first_q [add_net $in_reset_stage_net]
 attach $first_stage D $release_n
 attach $first_stage Q $first_q
 join_chain_held $first_stage
-set last_stage [new_flop "u_sync_core_in_reset.stage2_q" $loads_centre $bus_register $bus_register]
+set last_stage [new_flop "u_sync_core_in_reset.stage2_q" $loads_centre $bus_register $bus_register 1]
 set last_q [add_net $in_reset_last_net]
 attach $last_stage D $first_q
 attach $last_stage Q $last_q
@@ -269,16 +334,16 @@ attach $reset_buffer X $request_reset_n
 
 # request copies
 # Each copy takes its register's next state, through its buffer, on its register's clock, and the core's
-# synchronizer reads the copy instead of the register. The copy stands nearest to the middle of the
-# register and the synchronizer.
+# synchronizer reads the copy instead of the register. That next state comes from the bus's input ports,
+# so the copy is at a port. The copy stands nearest to the middle of the register and the synchronizer.
 foreach {kind name} $request_registers {
     set request [register $name]
     set synchronizer [register [dict get $request_synchronizers $kind]]
     if {[pin_net $synchronizer D] ne [pin_net $request Q]} {
         error "[$synchronizer getName]/D is not on [$request getName]/Q"
     }
-    set copy [take_flop [centre [list $request $synchronizer]] "${kind}_request_sent_q" $request ""]
-    attach $copy CLK [take_clock_leaf $copy]
+    set copy [take_flop [centre [list $request $synchronizer]] "${kind}_request_sent_q" $request "" 1]
+    attach $copy CLK [take_clock_leaf $copy 1]
     attach $copy SCE [nearest_branch SCE $request $copy]
     restore_reach
     attach $copy RESET_B $request_reset_n

@@ -34,6 +34,14 @@ set branch_reach 40.0
 set clock_slew_budget 0.135
 set clock_slew_per_um 0.0013
 set clock_slew_step 0.050
+# A new flop at a port takes an hclk branch whose mean clock arrival at the typical corner in the start is
+# within this window of the mean over the hclk registers at ports (ns). Sign-off holds those
+# registers' arrivals at the slow corner to 0.6 ns about their mean in functional mode; the tree's slow
+# arrivals are some 1.84 times its typical ones, so the window is some 0.28 ns at the slow corner, under
+# half that bound, and leaves room for the stub and for the differences between extractions. The ports
+# that set no data in functional mode are left out of the search for such registers.
+set port_arrival_window 0.150
+set clock_and_reset_ports {hclk core_clk hresetn core_rst_n scan_en test_mode}
 # A request copy farther than this from its next-state buffer, or from the core's synchronizer, gets a
 # buffer beside it on that wire (um).
 set relay_reach 100.0
