@@ -14,12 +14,14 @@ R1P5_START_eco85 := build/r1p4/eco85/change
 R1P5_SIGNOFF_base := signoff/sbas_uplink_r1p5.toml
 R1P5_SIGNOFF_eco85 := signoff/sbas_uplink_eco85_r1p5.toml
 R1P5_SCRIPTS := $(ECO85_SCRIPTS) flow/r1p5/settings.tcl flow/r1p5/change.tcl flow/spare_change.tcl flow/common.tcl \
-                flow/spare_change_end.tcl flow/r1p3/finish.tcl flow/held_route.tcl scripts/def_nets.py scripts/held_cells.py
+                flow/spare_change_end.tcl flow/r1p3/finish.tcl flow/held_route.tcl scripts/def_nets.py scripts/held_cells.py \
+                flow/r1p5/clock_slew.tcl scripts/eco_timing.tcl
 R1P5_STARTS := eco/r1p4_finals.sha256
 R1P5_LAYERS := met1-met4
 # A round whose route breaks a design rule, or needs a diode, is followed by one that passes over the spares
-# there.
-R1P5_ROUNDS := 1 2 3 4 5
+# there, and a clean round whose clock slew at the typical corner breaks 150 ps on a pin by one that passes
+# over that pin's clock net.
+R1P5_ROUNDS := 1 2 3 4 5 6 7 8
 
 # reset edge check
 # No hclk register may take the core reset's edge on a data pin other than through a synchronizer. The
@@ -127,7 +129,20 @@ build/r1p5/$(1)/change/sbas_uplink.def: build/r1p5/$(1)/change/inputs.sha256
 	  grep -hE '^(change|scan|core reset|request|spares passed|held route|spare finish)' $$$$out/log.txt \
 	    $$$$out/held.log $$$$out/finish.log | sed 's/^/round '$$$$round': /'; \
 	  if grep -q '^spare finish: .* 0 design rule violations around them, 0 antenna violations, 0 unrouted nets' \
-	    $$$$out/finish.log; then status=0; break; fi; \
+	    $$$$out/finish.log; then \
+	    mkdir -p $$$$out/slew; ECO_TIMING_DEF=$$$$out/sbas_uplink.def ECO_TIMING_CORNER=typical ECO_OUT=$$$$out/slew \
+	      FLOW_SDC=$(R1P1_SDC_$(1))/func.sdc $(TIMING_RUN) scripts/eco_timing.tcl > $$$$out/slew_timing.log 2>&1; \
+	    test -s $$$$out/slew/sbas_uplink_typical.spef || { echo "round $$$$round: no typical extraction"; break; }; \
+	    SLEW_DEF=$$$$out/sbas_uplink.def SLEW_SPEF=$$$$out/slew/sbas_uplink_typical.spef SLEW_OUT=$$$$out/clock_slew.tsv \
+	      FLOW_SDC=$(R1P1_SDC_$(1))/func.sdc $(TIMING_RUN) flow/r1p5/clock_slew.tcl > $$$$out/clock_slew.log 2>&1; \
+	    slew=$$$$?; grep -q '^clock slew' $$$$out/clock_slew.log \
+	      || { echo "round $$$$round: the clock slew check gave no result"; tail -3 $$$$out/clock_slew.log; break; }; \
+	    grep '^clock slew' $$$$out/clock_slew.log | sed 's/^/round '$$$$round': /'; \
+	    if [ $$$$slew -eq 0 ]; then status=0; break; fi; \
+	    test $$$$(tail -n +2 $$$$out/clock_slew.tsv | wc -l) -gt 0 || break; \
+	    { cat $$$$out/avoid.tsv; tail -n +2 $$$$out/clock_slew.tsv | cut -f2 | sort -u | sed 's/$$$$/\t0\t0\t0/'; } \
+	      > $$$$out/avoid_slew.tsv; avoid=$$$$out/avoid_slew.tsv; continue; \
+	  fi; \
 	  avoid=$$$$out/avoid.tsv; test -s $$$$avoid || break; \
 	done; \
 	if [ $$$$status -eq 0 ]; then \

@@ -21,11 +21,14 @@ foreach name $passed_over {
 
 # clock slews and arrivals of the start
 # Every hclk clock pin of the 1.4 layout is within 150 ps at the typical corner, the worst at 149.9 ps, and
-# in the trials a new flop on a leaf with its stub added some 1.3 ps per um of stub to its leaf, 47 ps for a stub of
-# under 40 um and 105 ps for one under 80 um. So each new flop takes the hclk leaf within reach whose worst
+# in the trials a new flop added to its leaf's slew in proportion to its pin and stub and inversely to the
+# leaf buffer's drive (flow/r1p5/settings.tcl). So each new flop takes the hclk leaf within reach whose worst
 # clock-pin slew in the start's extraction, with that estimate, is least and within a budget; a leaf that
 # takes a flop counts a step more for the next. Nets of the tree above the leaves qualify too, with the
-# same estimate; a flop clocked from one joins the chain of the nearest leaf's flops.
+# same estimate; a flop clocked from one joins the chain of the nearest leaf's flops. The route of a
+# leaf with a new pin can come out much longer than the estimate (56 um for a flop 16 um from the
+# leaf's nearest load), so each round's clock slews are measured after its route, and a leaf with a
+# clock pin over the limit stands in the table of what the next round passes over.
 # The tree's branches reach their clock pins at 0.26 to 1.41 ns at the typical corner. A new flop that
 # stands at a port (its data comes from an input port, or its output reaches an output port, through
 # logic alone) must take a branch whose clock arrives within a window of the mean arrival at the hclk
@@ -55,9 +58,13 @@ foreach net [$block getNets] {
         lappend places [$term getInst]
     }
     if {![llength $places]} { error "[$net getName] has no loads" }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(clk)?buf_([0-9]+)$} [master_of [$driver getInst]] -> clk drive]} {
+        error "[$net getName] is not driven by a buffer whose drive the estimate knows"
+    }
     set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     if {![string is double -strict $arrival]} { error "no clock arrival on [$net getName]" }
-    dict set clock_leaves [$net getName] [list $net $worst $places $arrival]
+    dict set clock_leaves [$net getName] [list $net $worst $places $arrival $drive]
     set start_worst [expr {max($start_worst, $worst)}]
 }
 if {![dict size $clock_leaves]} { error "no hclk leaf found" }
@@ -127,11 +134,13 @@ proc chain_leaf {net} {
 proc clock_leaf {cell port} {
     set best ""
     dict for {name entry} $::clock_leaves {
-        lassign $entry net slew places arrival
+        lassign $entry net slew places arrival drive
+        if {$name in $::avoid} continue
         if {$port && abs($arrival - $::port_mean) > $::port_arrival_window} continue
         set away [tcl::mathfunc::min {*}[lmap place $places { distance $place $cell }]]
         if {$away > [dbu $::branch_reach]} continue
-        set estimate [expr {$slew + $::clock_slew_per_um * [microns $away]}]
+        set stub [expr {$::clock_slew_per_pin + $::clock_slew_per_um * [microns $away]}]
+        set estimate [expr {$slew + $stub / $drive}]
         if {$estimate > $::clock_slew_budget} continue
         if {$best eq "" || $estimate < [lindex $best 1]} { set best [list $name $estimate] }
     }
@@ -172,8 +181,8 @@ proc join_chain_held {flop} {
 
 proc take_clock_leaf {flop port} {
     set name [clock_leaf $flop $port]
-    lassign [dict get $::clock_leaves $name] net slew places arrival
-    dict set ::clock_leaves $name [list $net [expr {$slew + $::clock_slew_step}] [concat $places [list $flop]] $arrival]
+    lassign [dict get $::clock_leaves $name] net slew places arrival drive
+    dict set ::clock_leaves $name [list $net [expr {$slew + $::clock_slew_step}] [concat $places [list $flop]] $arrival $drive]
     puts "[$flop getName]: clock from $name ([format %.1f [expr {1000 * $slew}]] ps at typical in the start,\
         arrival [format %.3f $arrival] ns[expr {$port ? { at a port} : {}}])"
     return $net
@@ -335,14 +344,16 @@ attach $reset_buffer X $request_reset_n
 # request copies
 # Each copy takes its register's next state, through its buffer, on its register's clock, and the core's
 # synchronizer reads the copy instead of the register. That next state comes from the bus's input ports,
-# so the copy is at a port. The copy stands nearest to the middle of the register and the synchronizer.
+# so the copy is at a port. The copy stands nearest to its register, among the bus logic, where the spare
+# flops have branches near the ports' mean arrival, and a buffer beside it drives the wire to the core's
+# synchronizer where that is far.
 foreach {kind name} $request_registers {
     set request [register $name]
     set synchronizer [register [dict get $request_synchronizers $kind]]
     if {[pin_net $synchronizer D] ne [pin_net $request Q]} {
         error "[$synchronizer getName]/D is not on [$request getName]/Q"
     }
-    set copy [take_flop [centre [list $request $synchronizer]] "${kind}_request_sent_q" $request "" 1]
+    set copy [take_flop $request "${kind}_request_sent_q" $request "" 1]
     attach $copy CLK [take_clock_leaf $copy 1]
     attach $copy SCE [nearest_branch SCE $request $copy]
     restore_reach

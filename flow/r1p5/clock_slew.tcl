@@ -33,12 +33,18 @@ set worst_pin ""
 foreach pin $pins {
     set slew [get_property $pin slew_max]
     if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
-    if {$slew > $limit} { lappend over [list [get_full_name $pin] $slew] }
+    if {$slew > $limit} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} { error "[get_full_name $pin] has no net" }
+        lappend over [list [get_full_name $pin] [get_full_name $net] $slew]
+    }
 }
+# Each pin over the limit with its clock net, which a later round of the stage passes over.
 set channel [open $::env(SLEW_OUT) w]
-puts $channel "pin\tslew_ps"
-foreach entry [lsort -real -decreasing -index 1 $over] {
-    puts $channel "[lindex $entry 0]\t[format %.1f [expr {1000 * [lindex $entry 1]}]]"
+puts $channel "pin\tnet\tslew_ps"
+foreach entry [lsort -real -decreasing -index 2 $over] {
+    lassign $entry pin net slew
+    puts $channel "$pin\t$net\t[format %.1f [expr {1000 * $slew}]]"
 }
 close $channel
 puts "clock slew: [llength $pins] clock pins, worst [format %.1f [expr {1000 * $worst}]] ps at $worst_pin,\

@@ -30,9 +30,16 @@ set spare_tie_master sky130_fd_sc_hd__conb_1
 set spare_prefix spare
 set branch_reach 40.0
 # A new flop's hclk leaf must have its worst clock-pin slew at typical in the start, with the estimate for
-# the stub, within the budget (ns, ns per um), and a leaf counts a step more for each new flop it takes.
+# the flop, within the budget (ns), and a leaf counts a step more for each new flop it takes. The estimate
+# is (pin + per um x distance to the leaf's nearest load) / drive, with the drive the number of the leaf
+# buffer's master (buf_2: 2). In the trials a flop added 12 ps with a stub of no routed length and 34 and
+# 51 ps with stubs of 18 and 36 um on buf_2 leaves, and 23 to 31 ps with 31 to 42 um on buf_4 leaves. The
+# route of the whole leaf comes out longer by up to 3.5 times the distance (56 um for 16 um, 57 ps on a
+# buf_4 leaf), which no estimate from the placement foresees, so the estimate only orders the leaves and
+# the stage measures each round's clock slews after its route (flow/r1p5.mk).
 set clock_slew_budget 0.135
-set clock_slew_per_um 0.0013
+set clock_slew_per_pin 0.024
+set clock_slew_per_um 0.0024
 set clock_slew_step 0.050
 # A new flop at a port takes an hclk branch whose mean clock arrival at the typical corner in the start is
 # within this window of the mean over the hclk registers at ports (ns). Sign-off holds those
