@@ -166,12 +166,14 @@ proc chain_neighbours {flop} {
 }
 
 # join_chain on a leaf, and where the flop's clock is another net than its successor's, a spare buffer
-# on the scan path to the successor, since the two clocks can arrive some 0.1 ns apart.
+# on the scan path to the successor, since the two clocks can arrive some 0.1 ns apart. It is a buf, not
+# a mux with its select tied: the chain checks follow scan data through buffers and inverters only, and
+# the reset edge check lets a synchronizer's first stage drive nothing else.
 proc join_chain_held {flop} {
     join_chain $flop [chain_neighbours $flop]
     set next [dict get $::successor [$flop getName]]
     if {[pin_net $next CLK] eq [pin_net $flop CLK]} return
-    lassign [take_buffer $next "scan path from [$flop getName], for hold"] buffer input output
+    lassign [take_buffer $next "scan path from [$flop getName], for hold" {buf_2 buf_8}] buffer input output
     set scan [add_net "[$flop getName]_scan"]
     attach $buffer $input [pin_net $flop Q]
     attach $buffer $output $scan
@@ -244,9 +246,9 @@ proc centre {cells} {
 
 # A spare that passes a net on: the nearest buf_2, buf_8 or mux2_2, whose select and other input stay on
 # its group's tie net, so that it passes A0. Returns the cell and its input and output pins.
-proc take_buffer {near purpose} {
+proc take_buffer {near purpose {masters {buf_2 buf_8 mux2_2}}} {
     set best ""
-    foreach master {buf_2 buf_8 mux2_2} {
+    foreach master $masters {
         foreach entry [dict get $::free sky130_fd_sc_hd__$master] {
             if {[[lindex $entry 0] getName] in $::avoid} continue
             set away [distance [lindex $entry 0] $near]
