@@ -957,10 +957,11 @@ bench and model are those of 1.4.
        ``access_request_sent_q``), which take the registers' next state
        and which ``request_reset_n`` = ``hresetn`` and (third stage or
        ``scan_en``) clears
-     - five spare flops, two NORs, an inverter and twelve buffers (some
-       of them muxes with their select tied) for long wires and scan
-       paths; the 1.4 inverter behind the second stage now feeds the
-       synchronizer
+     - five spare flops, two NORs, an inverter and twelve buffers for
+       long wires and scan paths (on long wires some are muxes with
+       their select tied; on scan paths all are buffers, which the chain
+       checks follow); the 1.4 inverter behind the second stage now
+       feeds the synchronizer
 
 The copy's edge now reaches registers of the bus side only where it is
 allowed to: the clear pins of the request copies, whose outputs only
@@ -1035,19 +1036,40 @@ way to the core's synchronizer, one in front of ``core_in_reset``'s
 loads and one behind the copies' clear.
 
 Sign-off holds every clock pin to 150 ps at the typical corner, and
-the 1.4 layouts stand at 149.9 ps. A new flop with its clock stub added
-about 1.3 ps per um of stub to its leaf in the trials. Each new flop
-therefore takes the ``hclk`` tree net within reach (40 um, then 80 and
-120 um) whose worst clock-pin slew in the start's typical extraction,
-with that estimate, is least and within 135 ps, and a net that takes a
-flop counts 50 ps more for the next. A flop on a net with no chain flop
-joins the chain on the nearest leaf, and where its scan successor sits
-on another clock net a spare buffer stands on the scan path between
-them, for hold. ``flow/r1p5/clock_slew.tcl`` checks the flops' clock
-pins after the stage. Each revision's chains 4 and 10 gain three and
-two flops (291 and 290).
+the 1.4 layouts stand at 149.9 ps. Each new flop therefore takes the
+``hclk`` tree net within reach (40 um, then 80 and 120 um) whose worst
+clock-pin slew in the start's typical extraction, with an estimate of
+what the flop adds, is least and within 135 ps, and a net that takes a
+flop counts 50 ps more for the next. The estimate is (24 ps + 2.4 ps
+per um of distance to the net's nearest load) over the drive of the
+net's buffer (2 for a ``buf_2``), fitted to the trials. The route of a
+whole leaf with a new pin came out up to 3.5 times longer than that
+distance, though, and a ``buf_4`` leaf rose from 104.3 to 161.2 ps, so
+the estimate only orders the nets: each round that routes clean is
+extracted at the typical corner, ``flow/r1p5/clock_slew.tcl`` measures
+every flop's clock pin, and a round with a pin over 150 ps is followed
+by one that passes over that pin's clock net.
 
-The nets whose pins changed (30 of the layout's nets and 20 new ones)
+Sign-off also holds the clock arrival at every ``hclk`` register at a
+port to 0.6 ns about their mean at the slow corner in the functional
+mode, and the tree's short branches near the bridge arrive up to
+1.1 ns early at the typical corner. The request copies take their
+registers' next state from the bus's inputs and the synchronizer's last
+stage reaches the slave's response, so these flops, and the
+synchronizer's first stage with its last, take only a net whose clock
+arrives in the start within 0.15 ns at the typical corner of the mean
+over the ``hclk`` registers at ports (1.392 ns at 81.84 MHz; the tree's
+slow arrivals are about 1.84 times its typical ones). The stage finds
+those registers itself, through logic from the input ports and to the
+output ports. Each request copy takes the spare flop nearest to its
+register with such a net, and a buffer beside it drives the wire to the
+core's synchronizer. A flop on a net with no chain flop joins the chain
+on the nearest leaf, and where its scan successor sits on another clock
+net a spare buffer stands on the scan path between them, for hold. Each
+revision's chains 4 and 10 gain three and two flops (291 and 290).
+
+The nets whose pins changed (30 of the layout's nets at 81.84 MHz and 31
+at 85 MHz, and 20 new ones)
 lose their wiring and are routed on met1 to met4 with every other net
 held, as in 1.4, and the stage compares every other net with its start.
 A round whose wiring breaks a design rule, or for which the router put
@@ -1056,7 +1078,8 @@ in an antenna diode, which a metal-only change can't take
 spare next to the violation or the diode. The NOR of spare group
 ``spare_sc_g38``, whose output pin is boxed in by met1 wires of its
 neighbours, is passed over in every round, since each trial's route to
-it shorted. Both revisions were clean in round 1.
+it shorted. Both revisions were clean in round 1, with the worst clock
+pin at 136.8 and 139.8 ps.
 
 Budgets
 -------
@@ -1081,29 +1104,33 @@ At each corner, on the parasitics extracted from each layout (ns, 1.4 /
      - setup WNS
      - hold WNS
    * - 81.84 MHz, slow
-     - +0.509 / +0.501
-     - +0.361 / +0.309
+     - +0.509 / +0.464
+     - +0.361 / +0.361
    * - 81.84 MHz, typical
-     - +4.141 / +4.140
-     - +0.165 / +0.087
+     - +4.141 / +4.141
+     - +0.165 / +0.165
    * - 81.84 MHz, fast
      - +4.509 / +4.509
-     - +0.101 / +0.025
+     - +0.101 / +0.101
    * - 85 MHz, slow
-     - +0.116 / +0.108
-     - +0.355 / +0.321
+     - +0.116 / +0.104
+     - +0.355 / +0.355
    * - 85 MHz, typical
-     - +3.935 / +3.935
-     - +0.166 / +0.093
+     - +3.935 / +3.934
+     - +0.166 / +0.166
    * - 85 MHz, fast
-     - +4.304 / +4.304
-     - +0.101 / +0.028
+     - +4.304 / +4.303
+     - +0.101 / +0.101
 
-TNS is 0 throughout. The worst setup path is the one of 1.4, 8 ps
-worse, which was not traced to a net. The worst hold is now a scan path
-from the access request copy (``spare_sc_g41_sdfrtp_1``), clocked from
-a leaf whose clock arrives 0.37 ns before that of its scan successor at
-the fast corner, through the spare buffer put there for it.
+TNS is 0 throughout. At 81.84 MHz the worst setup path is now one of
+``hclk``, from ``u_ahb.write_q`` to the output ``hrdata[25]`` (+0.554 ns
+in 1.4): the synchronizer's last stage joined that register's leaf,
+whose clock now arrives 59 ps later at the slow corner. At 85 MHz the
+worst path is the one of 1.4, 12 ps worse, which was not traced to a
+net. The worst hold at each corner is that of 1.4 (stage timing, which
+reads the functional constraints), so no path through the new cells has
+less; the tightest of them at the fast corner is the removal check of a
+request copy's clear, +0.152 ns at 81.84 MHz.
 
 Memories
 ========

@@ -1,2 +1,2 @@
-1a5fb71799a5f5b82849eaee98e2097810d2acd54b1e55ab9b716bd387f7093d  build/r1p5/base/change/sbas_uplink.def
-3549b500a6dbcb20663fa2e697dd1b30900e77d7891e951d81d0953d3a0aeb40  build/r1p5/eco85/change/sbas_uplink.def
+2e4b542be432b90ab9d8771590695de4a14f1982a1783d8718285564b2d7b84d  build/r1p5/base/change/sbas_uplink.def
+bba8e29cb62b2535b6d4fbec0136689ba7f16780d99be69ec6479683b6e3418a  build/r1p5/eco85/change/sbas_uplink.def

@@ -1,6 +1,6 @@
-=====================================
-Runs 39 and 40: release 1.5, not signed off
-=====================================
+=========================================
+Runs 39 to 43: release 1.5
+=========================================
 
 Release 1.4 let the core reset clear the bus side's copy of it at once,
 and that copy's output, ``core_in_reset``, went straight into the next
@@ -164,9 +164,8 @@ A clean clone of ``ac05194`` with an empty build, the tool paths alone
 and a scratch ``HOME`` rebuilt releases 1.0 to 1.4 with the recorded
 hashes and both 1.5 stages byte-identical to the session's
 (``eco/r1p5_finals.sha256``), and ran ``make signoff
-SIGNOFF_FLAGS=--record``. Every own check passed, and both
-configurations failed one check, ``clocks``, on the port skew of
-``hclk`` at the slow corner::
+SIGNOFF_FLAGS=--record``. Both configurations failed one sign-off
+check, ``clocks``, on the port skew of ``hclk`` at the slow corner::
 
   fail port_skew/func/ss_100C_1v60/hclk: 0.81913 ns (at most 0.6), spare_sc_g41_sdfrtp_1/CLK at 1.623, mean 2.442; 2 of 1153 port registers over
   SIGNOFF FAIL sbas_uplink_r1p5 (not signed off): 29 passed; failed: clocks; not applicable: rebuilt, levels, faults, record
@@ -176,7 +175,164 @@ configurations failed one check, ``clocks``, on the port skew of
 The access request copy (``spare_sc_g41_sdfrtp_1``) took its clock from
 ``clknet_leaf_4_hclk``, a leaf far from the bus logic whose clock arrives
 0.8 ns before the mean of the port registers, and sign-off counts it as
-a port register. Release 1.5 is therefore not signed off. The next step
-is to let the stage choose only clock nets whose arrival lies within the
-port skew bound of the mean, as it now keeps the slew, and to run the
-record again.
+a port register. Release 1.5 is therefore not signed off.
+
+The first version of this record said that every own check of run 40
+passed. That was wrong: run 40's log shows three own checks failing on
+both revisions, which the record's reading missed::
+
+  1.5 base macro clock check in shift: FAIL
+  1.5 base floorplan check: FAIL
+  1.5 base reset edge check: FAIL
+  1.5 eco85 macro clock check in shift: FAIL
+  1.5 eco85 floorplan check: FAIL
+  1.5 eco85 reset edge check: FAIL
+
+Run 42 found the same failures again, and their cause is given there.
+
+Run 41: clock branches near the ports' mean, measured slews
+===========================================================
+
+A new session's checkout was newer than the build folder, so make
+redid the GDS merge of the base and, with it, round 0's sign-off run
+and the stages after it; every recorded hash matched again
+(``eco/starts.sha256`` to ``eco/r1p4_finals.sha256``).
+
+The port skew miss came from the stage's choice of clock nets. The
+``hclk`` tree's branches reach their clock pins at 0.26 to 1.41 ns at
+the typical corner, and the short branches near the bridge, which have
+slew to spare, are the early ones: ``clknet_leaf_4_hclk`` at 0.93 ns and
+``clknet_leaf_13_hclk`` at 1.02 ns, against a mean of 1.392 ns over the
+``hclk`` registers at ports. Sign-off counted three of the new flops as
+registers at ports in the functional mode (1,150 in 1.4, 1,153 in 1.5):
+the two request copies, whose next state comes from the bus's inputs,
+and the synchronizer's last stage, which reaches the slave's response.
+The stage now finds those registers itself and gives the copies and both
+synchronizer stages only nets whose clock arrives within 0.15 ns of
+their mean at the typical corner.
+
+The first trial with that window (stage commit ``24e569f``) routed clean
+in round 1, but the stage's own slew check failed: the synchronizer's
+first stage had joined a ``buf_2`` leaf that rose from 116.6 to
+150.8 ps, with 18 um more wire for a flop 11 um from its nearest load.
+In the second trial the estimate scaled with the leaf buffer's drive and
+allowed 1.7 times the distance for detours, and it put the last stage on
+a ``buf_4`` leaf whose whole route came out 56 um longer for a flop 16 um
+away, at 161.2 ps. No estimate from the placement foresees the held
+route of a whole leaf, so in the third trial the stage measured each
+clean round's clock slews on a typical extraction and passed over the
+clock nets of any pin over 150 ps in the next round (``flow/r1p5.mk``).
+The 81.84 MHz layout broke the slew on that leaf in round 1 and was
+clean in round 2 without it. At 85 MHz the detour margin left too few
+spare flops near the bridge: the access copy, placed midway to the
+core's synchronizer, took a spare flop 437 um north, whose round had 18
+rule violations, and each of rounds 2 to 5 got an antenna diode on its
+long wire. The final version orders the leaves by the estimate without
+the detour margin and places a request copy at the spare flop nearest
+to its register.
+
+With that version (``b34956e``), ``make r1p5`` (8 threads) on the
+session's build ran both stages clean in round 1. The version of run 42
+(``cc8693e``) changes only the scan paths' hold buffers, and gave::
+
+  round 1: change: 20 spares used, 0 tie-high nets, 50 nets to route   (81.84 MHz; 51 at 85 MHz)
+  round 1: spare finish: 50 new nets, 0 design rule violations around them, 0 antenna violations, 0 unrouted nets
+  round 1: clock slew: 11224 clock pins, worst 136.8 ps at spare_sc_g41_sdfrtp_1/CLK, 0 over 150 ps   (81.84 MHz)
+  round 1: clock slew: 11224 clock pins, worst 139.8 ps at u_registers.u_l5_shadows.u_mod_code_rate.value_q[17]$_DFF_PN0_/CLK, 0 over 150 ps   (85 MHz)
+  NETS FROZEN PASS: 52399 nets of the start unchanged, 30 changed and 0 removed as listed, supply nets unchanged, 20 new nets   (81.84 MHz)
+  NETS FROZEN PASS: 52507 nets of the start unchanged, 31 changed and 0 removed as listed, supply nets unchanged, 20 new nets   (85 MHz)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 81.84 MHz
+     - 85 MHz
+   * - spare flops: third stage, synchronizer stages, request copies
+       (apply, access)
+     - ``sc_g37``; ``sc_g38``, ``sc_g42``; ``sc_g41``, ``mb_g32``
+     - ``sc_g37``; ``sc_g42``, ``sc_g41``; ``mb_g28``, ``sc_g38``
+   * - their clock nets (leaves)
+     - 20; 22, 42; 40, 29
+     - 20; 42, 40; 29, 22
+   * - setup WNS slow, 1.4 / 1.5
+     - +0.509 / +0.464 ns
+     - +0.116 / +0.104 ns
+   * - hold WNS fast, 1.4 / 1.5
+     - +0.101 / +0.101 ns
+     - +0.101 / +0.101 ns
+
+On the slow extraction of the 81.84 MHz layout of ``b34956e``, whose
+clock nets are those of ``cc8693e``, a script of the session (not
+committed) put the new flops at ports at 2.55 to 2.60 ns against a mean
+of 2.563 ns over the ``hclk`` registers at ports, and the third stage,
+which is at a port in no functional path, at 2.21 ns. The worst setup
+path at 81.84 MHz is now ``u_ahb.write_q`` to ``hrdata[25]`` (+0.554 ns
+in 1.4): the synchronizer's last stage joined that register's leaf,
+whose clock arrives 59 ps later. Every TNS is 0.
+
+Run 42: the record run
+======================
+
+A clean clone of ``24e569f`` with an empty build, the tool paths alone
+and a scratch ``HOME`` ran ``make signoff SIGNOFF_FLAGS=--record``
+three times, brought to each stage commit above in turn:
+
+- At ``24e569f`` it rebuilt releases 1.0 to 1.4 with every recorded
+  hash and stopped at the 1.5 stage's own clock slew check (150.8 ps),
+  as the session's build had.
+- At ``b34956e`` both 1.5 stages were byte-identical to the session's,
+  and own checks failed as in run 40: the macro clock check in shift,
+  the floorplan check and the reset edge check at 81.84 MHz, and the
+  first two at 85 MHz before the run was stopped. The
+  chain trace of the floorplan check and of the macro clock check ended
+  at ``spare_sc_g42_sdfrtp_1`` (chain 4) and ``spare_sc_g38_sdfrtp_1``
+  (chain 10), whose scan data went through a spare ``mux2_2`` with its
+  select tied, put there as the scan path's hold buffer; the checks
+  follow scan data through buffers and inverters only. The reset edge
+  check refused ``spare_sc_g38_sdfrtp_1``, the synchronizer's first
+  stage, since its output reached that mux. The run was stopped before
+  its sign-off. The stage now takes a ``buf_2`` or ``buf_8`` for such a
+  path (``cc8693e``), and on the session's build every own check of
+  both revisions passed.
+- At ``cc8693e`` both 1.5 stages were again byte-identical to the
+  session's (``eco/r1p5_finals.sha256``), every own check passed, and
+  both configurations passed::
+
+    scan shift check passed: 32 chains, 11185 flops, 39 tied spare flops outside the chains   (both)
+    MACRO CLOCK SHIFT PASS: 6 macros, 0 edges in 718 shift cycles, clock back on the first selected cycle   (both)
+    RESET EDGE FAIL: 88 hclk registers take the core_rst_n edge on a data pin, such as u_ahb.state_q[0]$_DFFE_PN0P_   (1.4 synthesis, both)
+    RESET EDGE FAIL: 87 hclk registers take the core_rst_n edge on a data pin, such as u_ahb.state_q[0]$_DFFE_PN0P_   (1.4 routed, both)
+    RESET EDGE PASS: no hclk register takes the core_rst_n edge on a data pin except 5 synchronizer first stages   (1.5 synthesis and routed, both)
+    pass port_skew/func/ss_100C_1v60/hclk: 0.46595 ns (at most 0.6), u_registers.read_select_q[50]$_DFF_PN0_/CLK at 1.974, mean 2.44; 0 of 1153 port registers over   (81.84 MHz)
+    pass slew/func/tt_025C_1v80: 136.81 ps (at most 150), spare_sc_g41_sdfrtp_1/CLK; 0 of 11185 pins over   (81.84 MHz)
+    SIGNOFF PASS sbas_uplink_r1p5: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS sbas_uplink_eco85_r1p5: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 81.84 MHz
+     - 85 MHz
+   * - setup slack, every mode and corner (1.4)
+     - +0.464 ns, ``u_ahb.write_q`` to ``hrdata[25]`` (+0.509)
+     - +0.104 ns (+0.116)
+   * - hold slack (1.4)
+     - +0.097 ns, capture at ff (+0.096)
+     - +0.096 ns (+0.098)
+   * - removal of a request copy's clear, ff
+     - +0.152 ns
+     -
+   * - ``hclk`` port skew at ss; worst clock-pin slew at typical
+     - 0.466 ns; 136.8 ps
+     - 0.457 ns; 139.8 ps
+   * - power on the workload
+     - 52.45 mW
+     - 53.72 mW
+   * - IR drop, coverage, mutants
+     - 0.23%; 99.58% of lines, 98.91% of branches; 28 of 30, 19 of 20
+     - 0.24%; the same
+
+The run wrote its figures into ``runs/signoff.csv``, which the commit
+after it adds.

@@ -50,6 +50,12 @@ SIGNOFF_FLAGS=--record`` from a clean checkout brought to ``def00b6``
 and passed with ``signoff run --release`` at ``256e64e``. It mends three faults at the ports by a metal-only change
 on both routed 1.3 databases, wired from their spare cells (run 36).
 
+Release 1.5 (runs 39 to 43, ``022-release15.rst``) lets the bus side's
+logic see the core reset only through a synchronizer, by a metal-only
+change on both routed 1.4 databases. Run 40's record failed sign-off's
+``hclk`` port skew; run 41 chose the new flops' clock branches near the
+ports' mean arrival and measured their slews after each route.
+
 Each row is one run that decided something. Timing is setup at the slow
 corner (ss, 100 C, 1.60 V) in the ``func`` mode, with 5% derates and
 0.367 ns uncertainty. Before the clock tree the clocks are ideal, and
@@ -464,3 +470,47 @@ run 16's database.
      - 0
      - 611,392.62 and 612,080.78
      - `021-release14.rst <021-release14.rst>`_
+   * - 39
+     - both 1.5 metal-only stages on the session's build, own checks,
+       sign-off of both without ``--record`` (``clocks``: clock-pin slew
+       159 and 188 ps at typical)
+     - +0.501 and +0.108
+     - 0
+     - +0.025 and +0.028 (fast corner)
+     -
+     - 0 around the changed nets
+     - 611,392.62 and 612,080.78
+     - `022-release15.rst <022-release15.rst>`_
+   * - 40
+     - release 1.5 record: ``make signoff --record`` from a clean clone
+       of ``ac05194``; own checks pass, both FAIL ``clocks`` (``hclk``
+       port skew 0.819 ns at ss, limit 0.6)
+     - +0.501 and +0.108
+     - 0
+     - +0.025 and +0.028 (fast corner)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `022-release15.rst <022-release15.rst>`_
+   * - 41
+     - both 1.5 stages with clock branches near the ports' mean and
+       measured slews, on the session's build (clean in round 1)
+     - +0.473 and +0.105
+     - 0
+     - +0.101 and +0.101 (fast corner, stage timing)
+     -
+     - 0 around the changed nets
+     - 611,392.62 and 612,080.78
+     - `022-release15.rst <022-release15.rst>`_
+   * - 42
+     - release 1.5 record: ``make signoff --record`` from a clean clone
+       (1.0 to 1.4 rebuilt as recorded at ``24e569f``; brought to
+       ``b34956e``, where three own checks failed, then to ``cc8693e``),
+       both 1.5 stages identical to the session's, own checks, both PASS
+     - +0.464 and +0.104
+     - 0
+     - +0.097 and +0.096 (fast corner, capture)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `022-release15.rst <022-release15.rst>`_

@@ -114,6 +114,26 @@ sbas_uplink_eco85_r1p4,synth_cells,40781
 sbas_uplink_eco85_r1p4,timed_endpoints,104698
 sbas_uplink_eco85_r1p4,uplink_latency_mismatch_cycles,0
 sbas_uplink_eco85_r1p4,wire_length_um,2.75244e+06
+sbas_uplink_eco85_r1p5,bench_loop_cycles,523
+sbas_uplink_eco85_r1p5,bench_uplink_latency_l1_cycles,11
+sbas_uplink_eco85_r1p5,bench_uplink_latency_l5_cycles,11
+sbas_uplink_eco85_r1p5,bench_uplink_samples_per_cycle,1
+sbas_uplink_eco85_r1p5,cell_area_um2,612081
+sbas_uplink_eco85_r1p5,core_area_um2,2.60054e+06
+sbas_uplink_eco85_r1p5,die_area_um2,2.65797e+06
+sbas_uplink_eco85_r1p5,eco85_cumulative_cell_changes,1103
+sbas_uplink_eco85_r1p5,eco_cell_changes,0
+sbas_uplink_eco85_r1p5,excepted_endpoints,17859
+sbas_uplink_eco85_r1p5,exceptions,13
+sbas_uplink_eco85_r1p5,hold_slack_ns,0.095903
+sbas_uplink_eco85_r1p5,max_delays_ns,10
+sbas_uplink_eco85_r1p5,period_ns,11.764
+sbas_uplink_eco85_r1p5,power_mw,53.7223
+sbas_uplink_eco85_r1p5,setup_slack_ns,0.103648
+sbas_uplink_eco85_r1p5,synth_cells,40727
+sbas_uplink_eco85_r1p5,timed_endpoints,104748
+sbas_uplink_eco85_r1p5,uplink_latency_mismatch_cycles,0
+sbas_uplink_eco85_r1p5,wire_length_um,2.75547e+06
 sbas_uplink_r1p1,bench_loop_cycles,523
 sbas_uplink_r1p1,bench_uplink_latency_l1_cycles,11
 sbas_uplink_r1p1,bench_uplink_latency_l5_cycles,11
@@ -190,3 +210,22 @@ sbas_uplink_r1p4,synth_cells,40893
 sbas_uplink_r1p4,timed_endpoints,104698
 sbas_uplink_r1p4,uplink_latency_mismatch_cycles,0
 sbas_uplink_r1p4,wire_length_um,2.74493e+06
+sbas_uplink_r1p5,bench_loop_cycles,523
+sbas_uplink_r1p5,bench_uplink_latency_l1_cycles,11
+sbas_uplink_r1p5,bench_uplink_latency_l5_cycles,11
+sbas_uplink_r1p5,bench_uplink_samples_per_cycle,1
+sbas_uplink_r1p5,cell_area_um2,611393
+sbas_uplink_r1p5,core_area_um2,2.60054e+06
+sbas_uplink_r1p5,die_area_um2,2.65797e+06
+sbas_uplink_r1p5,eco_cell_changes,0
+sbas_uplink_r1p5,excepted_endpoints,17859
+sbas_uplink_r1p5,exceptions,13
+sbas_uplink_r1p5,hold_slack_ns,0.097199
+sbas_uplink_r1p5,max_delays_ns,10
+sbas_uplink_r1p5,period_ns,12.218
+sbas_uplink_r1p5,power_mw,52.4492
+sbas_uplink_r1p5,setup_slack_ns,0.463603
+sbas_uplink_r1p5,synth_cells,40737
+sbas_uplink_r1p5,timed_endpoints,104748
+sbas_uplink_r1p5,uplink_latency_mismatch_cycles,0
+sbas_uplink_r1p5,wire_length_um,2.74788e+06
