@@ -334,5 +334,17 @@ three times, brought to each stage commit above in turn:
      - 0.23%; 99.58% of lines, 98.91% of branches; 28 of 30, 19 of 20
      - 0.24%; the same
 
-The run wrote its figures into ``runs/signoff.csv``, which the commit
-after it adds.
+The run wrote its figures into ``runs/signoff.csv``, which commit
+``0f02b10`` adds with the documents.
+
+Run 43: the release bars
+========================
+
+On run 42's build, with the clone brought to ``0f02b10`` (working tree
+clean), ``signoff run --release`` of each 1.5 configuration, side by
+side with 7 threads each and a scratch ``HOME``, passed::
+
+  SIGNOFF PASS sbas_uplink_r1p5: 31 passed; not applicable: rebuilt, levels, faults
+  SIGNOFF PASS sbas_uplink_eco85_r1p5: 31 passed; not applicable: rebuilt, levels, faults
+
+Release 1.5 is commit ``0f02b10``.

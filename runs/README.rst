@@ -50,9 +50,12 @@ SIGNOFF_FLAGS=--record`` from a clean checkout brought to ``def00b6``
 and passed with ``signoff run --release`` at ``256e64e``. It mends three faults at the ports by a metal-only change
 on both routed 1.3 databases, wired from their spare cells (run 36).
 
-Release 1.5 (runs 39 to 43, ``022-release15.rst``) lets the bus side's
-logic see the core reset only through a synchronizer, by a metal-only
-change on both routed 1.4 databases. Run 40's record failed sign-off's
+Release 1.5 is commit ``0f02b10`` (runs 42 and 43,
+``022-release15.rst``), recorded by ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone brought to ``cc8693e`` and
+passed with ``signoff run --release`` at ``0f02b10``. It lets the bus
+side's logic see the core reset only through a synchronizer, by a
+metal-only change on both routed 1.4 databases (runs 39 to 41). Run 40's record failed sign-off's
 ``hclk`` port skew; run 41 chose the new flops' clock branches near the
 ports' mean arrival and measured their slews after each route.
 
@@ -510,6 +513,16 @@ run 16's database.
      - +0.464 and +0.104
      - 0
      - +0.097 and +0.096 (fast corner, capture)
+     -
+     - 0
+     - 611,392.62 and 612,080.78
+     - `022-release15.rst <022-release15.rst>`_
+   * - 43
+     - release 1.5: ``signoff run --release`` of both at ``0f02b10`` on
+       run 42's build
+     - the same as run 42
+     - 0
+     - the same as run 42
      -
      - 0
      - 611,392.62 and 612,080.78
