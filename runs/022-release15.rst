@@ -1,5 +1,5 @@
 =========================================
-Runs 39 to 43: release 1.5
+Runs 39 to 44: release 1.5
 =========================================
 
 Release 1.4 let the core reset clear the bus side's copy of it at once,
@@ -348,3 +348,45 @@ side with 7 threads each and a scratch ``HOME``, passed::
   SIGNOFF PASS sbas_uplink_eco85_r1p5: 31 passed; not applicable: rebuilt, levels, faults
 
 Release 1.5 is commit ``0f02b10``.
+
+Run 44: the three checks before and after the scan path's buffer
+================================================================
+
+One clone, with a copy of run 42's build under its ``build`` link (the
+copy's files dated after the checkout, so that make redid only the 1.5
+stage), ran ``make r1p5-base r1p5-eco85`` at ``ac05194``, the stage of
+run 40, and then at ``978cf21``, the stage of release 1.5, and after
+each ran these three checks on both layouts: ``make macro-shift-check``
+and ``make check-floorplan`` with the 1.5 netlist, DEF, chain table,
+spare table and used spare table, and ``make
+r1p5-reset-edge-layout-<revision>``. The scripts of the three checks are
+the same at both commits.
+
+At ``ac05194`` the DEFs hashed ``1a5fb717…`` and ``3549b500…``, those of
+run 40, and the stage had put a ``mux2_2`` with its select tied on the
+scan paths from ``spare_sc_g38_sdfrtp_1`` and ``spare_sc_g42_sdfrtp_1``.
+Every check failed on both revisions; the 85 MHz lines equal these::
+
+  FAIL  chain  4: 215 flops, domain hclk, 0 inversions, tail spare_sc_g42_sdfrtp_1 ends without reaching scan_out[4]
+  FAIL  chain 10: 245 flops, domain hclk, 0 inversions, tail spare_sc_g38_sdfrtp_1 ends without reaching scan_out[10]
+  FAIL  flops in no chain: 121 {u_ahb.state_q\[0\]$_DFFE_PN0P_} ...
+  floorplan check: 3 failures
+  MACRO CLOCK SHIFT FAIL: chain 4 traces to 215 flops from u_registers.u_l5_shadows.u_trk_carrier_rate.value_q[29]$_DFF_PN0_ to spare_sc_g42_sdfrtp_1, the table has 291 ...
+  RESET EDGE FAIL: 87 hclk registers take the core_rst_n edge on a data pin, such as u_ahb.state_q[0]$_DFFE_PN0P_   (1.4 routed, as required)
+  RESET EDGE FAIL: 1 hclk registers take the core_rst_n edge on a data pin, such as spare_sc_g38_sdfrtp_1   (1.5 routed)
+
+At ``978cf21`` both DEFs matched ``eco/r1p5_finals.sha256``, the scan
+paths' buffers were ``buf_2`` and ``buf_8`` cells, and every check
+passed on both revisions::
+
+  floorplan check: 0 failures
+  MACRO CLOCK SHIFT PASS: 6 macros, 0 edges in 718 shift cycles, clock back on the first selected cycle
+  RESET EDGE FAIL: 87 hclk registers take the core_rst_n edge on a data pin, such as u_ahb.state_q[0]$_DFFE_PN0P_   (1.4 routed, as required)
+  RESET EDGE PASS: no hclk register takes the core_rst_n edge on a data pin except 5 synchronizer first stages   (1.5 routed)
+
+The same clone at ``b34956e``, the stage of run 42's second step, gave
+other DEFs (``b4fca0ac…``, ``60e658d5…``) with the same two tied muxes,
+and the same three failures on both revisions; there the 85 MHz reset
+edge check refused ``spare_sc_g42_sdfrtp_1``, that layout's
+synchronizer first stage. Run 42's record run, at ``cc8693e``, is the
+one that signs 1.5 off with these checks passing.

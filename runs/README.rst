@@ -527,3 +527,14 @@ run 16's database.
      - 0
      - 611,392.62 and 612,080.78
      - `022-release15.rst <022-release15.rst>`_
+   * - 44
+     - the floorplan check, the macro clock check in shift and the reset
+       edge check on both 1.5 stages of ``ac05194`` (run 40's layouts: all
+       fail) and of ``978cf21`` (release 1.5's layouts: all pass)
+     - not timed
+     -
+     - not timed
+     -
+     - not checked
+     - 611,392.62 and 612,080.78
+     - `022-release15.rst <022-release15.rst>`_
